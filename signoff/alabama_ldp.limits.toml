@@ -3,7 +3,8 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# Planned size about 31,000 instances; twice that as the ceiling
+# Planned size about 31,000 instances; twice that as the ceiling. The first
+# synthesis counted about 38,800 at the floor of 26 lanes, still under it.
 cells = 62000
 
 # Corners
@@ -152,3 +153,9 @@ max    = 30000
 [[goal]]
 figure = "bench_lost_events"
 max    = 0
+
+# Outline fixed at RTL freeze: the 2,346.72 x 2,026.08 um core of 53% starting
+# utilization inside the pad ring, with the seal ring clear of the corner pads
+[[goal]]
+figure = "die_area_um2"
+max    = 8211300
