@@ -66,7 +66,7 @@ $(B)/pdn.stamp: $(B)/scan.odb FORCE
 
 # The mode files source the shared constraint files, so all of them count
 $(B)/place.stamp: $(B)/pdn.odb FORCE
-	@$(STAMP) $@ $< $(SDC_ALL) flow/place.tcl flow/read_constraints.tcl flow/views.tcl \
+	@$(STAMP) $@ $< $(SDC_ALL) flow/place.tcl flow/place_repair.tcl flow/read_constraints.tcl flow/views.tcl \
 	  "$(CONFIG):Kit views,Synthesis,Placement"
 
 $(B)/timing_%.stamp: $(B)/placed.odb FORCE
@@ -103,9 +103,12 @@ $(B)/pdn.odb: $(B)/pdn.stamp
 	$(call TIMED,pdn) $(OPENROAD) flow/pdn.tcl > $(LOGS)/pdn.log 2>&1 \
 	  || { tail -20 $(LOGS)/pdn.log; exit 1; }
 
+# Global placement and the repairs run in two sessions (see place_repair.tcl)
 $(B)/placed.odb: $(B)/place.stamp
 	$(call TIMED,place) $(OPENROAD) flow/place.tcl > $(LOGS)/place.log 2>&1 \
 	  || { tail -20 $(LOGS)/place.log; exit 1; }
+	$(call TIMED,place_repair) $(OPENROAD) flow/place_repair.tcl > $(LOGS)/place_repair.log 2>&1 \
+	  || { tail -20 $(LOGS)/place_repair.log; exit 1; }
 
 # Each mode is timed in a session of its own, so no constraints mix
 $(B)/timing_%.rpt: $(B)/timing_%.stamp
@@ -153,7 +156,7 @@ $(B)/droute.stamp: $(B)/groute.odb FORCE
 	@$(STAMP) $@ $< flow/droute.tcl flow/views.tcl "$(CONFIG):Kit views,Routing"
 
 $(B)/eco.stamp: $(B)/route.odb $(B)/route.spef FORCE
-	@$(STAMP) $@ $(B)/route.odb $(B)/route.spef $(SDC_ALL) flow/eco.tcl flow/port_layer.tcl flow/extract.tcl flow/read_constraints.tcl flow/views.tcl \
+	@$(STAMP) $@ $(B)/route.odb $(B)/route.spef $(SDC_ALL) flow/eco.tcl flow/eco_route.tcl flow/port_layer.tcl flow/extract.tcl flow/read_constraints.tcl flow/views.tcl \
 	  "$(CONFIG):Kit views,Synthesis,Placement,Clock tree,Routing"
 
 $(B)/final_timing.stamp: $(B)/final.odb FORCE
@@ -184,10 +187,15 @@ $(B)/route.spef: $(B)/route.odb
 	STAGE=route $(call TIMED,extract_route) $(BACKEND) flow/extract.tcl > $(LOGS)/extract_route.log 2>&1 \
 	  || { tail -20 $(LOGS)/extract_route.log; exit 1; }
 
-# eco.tcl writes final.odb, final.def and final.v together
+# The ECO repairs one corner a session, slow then fast, and eco_route.tcl
+# routes the changed nets and writes final.odb, final.def and final.v
 $(B)/final.odb: $(B)/eco.stamp
-	$(call TIMED,eco) $(BACKEND) flow/eco.tcl > $(LOGS)/eco.log 2>&1 \
-	  || { tail -20 $(LOGS)/eco.log; exit 1; }
+	CORNER=slow $(call TIMED,eco_slow) $(BACKEND) flow/eco.tcl > $(LOGS)/eco_slow.log 2>&1 \
+	  || { tail -20 $(LOGS)/eco_slow.log; exit 1; }
+	CORNER=fast $(call TIMED,eco_fast) $(BACKEND) flow/eco.tcl > $(LOGS)/eco_fast.log 2>&1 \
+	  || { tail -20 $(LOGS)/eco_fast.log; exit 1; }
+	$(call TIMED,eco_route) $(BACKEND) flow/eco_route.tcl > $(LOGS)/eco_route.log 2>&1 \
+	  || { tail -20 $(LOGS)/eco_route.log; exit 1; }
 
 # Each mode and corner is timed in a session of its own
 $(B)/final_timing_%.rpt: $(B)/final_timing.stamp

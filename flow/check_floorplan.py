@@ -114,10 +114,14 @@ def utilization(block):
 # ----------------------------------------------------------------------------
 
 def check_utilization(report, settings, floorplan, placed):
-    target = float(settings["core_utilization"])
+    core = box_um(floorplan.getCoreArea(), floorplan)
+    width, height = core[2] - core[0], core[3] - core[1]
+    frozen = (float(settings["core_width"]), float(settings["core_height"]))
+    report.check("core size", abs(width - frozen[0]) < 0.01 and abs(height - frozen[1]) < 0.01,
+                 f"{width:.2f} x {height:.2f} um, frozen {frozen[0]:.2f} x {frozen[1]:.2f} um")
     start = utilization(floorplan)
-    report.check("utilization start", abs(start - target) <= 0.005,
-                 f"{100 * start:.1f}% of the core at the floorplan, target {100 * target:.0f}%")
+    report.check("utilization start", start <= float(settings["placed_utilization_limit"]),
+                 f"{100 * start:.1f}% of the core at the floorplan")
     limit = float(settings["placed_utilization_limit"])
     end = utilization(placed)
     report.check("utilization placed", end <= limit,
@@ -280,6 +284,21 @@ def check_keepouts(report, settings, block):
                  ", ".join(intruders[:4]) or f"{len(zones)} zones clear of cells")
 
 
+def check_row_halo(report, settings, block):
+    halo = float(settings["row_halo"])
+    macros = [box_um(inst.getBBox(), block) for inst in block.getInsts() if inst.getMaster().isBlock()]
+    touching = []
+    for row in block.getRows():
+        box = box_um(row.getBBox(), block)
+        for macro in macros:
+            zone = (macro[0] - halo, macro[1] - halo, macro[2] + halo, macro[3] + halo)
+            if overlaps(box, zone):
+                touching.append(f"{row.getName()} at y {box[1]:.2f}")
+                break
+    report.check("row halo", not touching and len(macros) > 0,
+                 ", ".join(touching[:4]) or f"every row {halo} um or more from the {len(macros)} macros")
+
+
 def check_layers(report, settings, block):
     layers = settings["signal_layers"]
     report.check("routing layers", layers == SIGNAL_LAYERS, "signal layers " + " ".join(layers))
@@ -413,6 +432,7 @@ def main():
     check_pads(report, settings, placed)
     check_macros(report, settings, placed)
     check_keepouts(report, settings, placed)
+    check_row_halo(report, settings, placed)
     check_layers(report, settings, placed)
     check_supplies(report, placed)
     check_scan(report, settings, placed, args.stage)

@@ -69,7 +69,7 @@ set dont_use_cells {
 set pad_width        80.0
 set pad_depth        180.0
 set pad_corner_cell  sg13g2_Corner
-set seal_offset      41.0
+set seal_offset      48.0
 set die_grid         10.0
 set io_filler_cells  {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 set supply_pad_gap   1.0
@@ -114,7 +114,9 @@ set supply_pad_master(IOVSS) sg13g2_IOPadIOVss
 # Floorplan: core and macros
 # ----------------------------------------------------------------------------
 
-set core_utilization  0.53
+# The core rectangle is fixed at RTL freeze (53% starting utilization)
+set core_width        2346.72
+set core_height       2026.08
 set site_name         CoreSite
 set row_height        3.78
 set site_width        0.48
@@ -123,9 +125,13 @@ set site_width        0.48
 set west_strip        300.0
 set column_gap        40.0
 set bank_channel      150.0
-set back_gap          20.0
-set map_channel       60.0
+set back_gap          15.0
+set map_channel       80.0
 set pin_keepout       7.56
+
+# Rows stop this far above and below each macro, so that no row's Metal1
+# rail or N-well ends on a macro edge (M1.b, NW.b)
+set row_halo          1.0
 
 # Row pairs from the north; each pair holds one facing pair per column
 set bank_rows {
@@ -156,7 +162,7 @@ set tm2_pitch         100.0
 set m5_width          1.2
 set m5_pitch          52.92
 set macro_m5_width    2.0
-set macro_m5_pitch    20.0
+set macro_m5_pitch    30.0
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -165,6 +171,8 @@ set macro_m5_pitch    20.0
 set place_density             0.60
 set placed_utilization_limit  0.60
 set tie_separation            2.0
+set tie_fanout                8
+set tie_share_span            30.0
 set timing_derate             0.05
 set setup_margin              0.0
 
@@ -252,7 +260,7 @@ set detour_offset            20.0
 # Passes of the detailed router after its first one. The routed ECO
 # reroutes only the nets that it touched: on the first routed chip its
 # markers stood at 396, 386 and 386 after passes 7 to 9, so it stops at 10.
-set route_passes             20
+set route_passes             12
 set eco_route_passes         10
 
 # Diodes go in at global route with a wide margin, because each round after

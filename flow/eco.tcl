@@ -1,12 +1,20 @@
 # ============================================================================
-# eco.tcl: timing repair on the routed chip
+# eco.tcl: timing repair on the routed chip, one corner a session
 # ============================================================================
 
 source flow/config.tcl
-set build_dir $::env(BUILD_DIR)
+set build_dir  $::env(BUILD_DIR)
+set eco_corner $::env(CORNER)
 set_thread_count $backend_thread_count
 
-read_db $build_dir/route.odb
+# With both corners in one session, the divided result clock took the slow
+# latency at the fast corner too, and hold repair stopped on a miss of
+# -2.44 ns that sign-off, one corner at a time, does not see. The slow
+# session repairs electrical rules, setup and slow hold; the fast session
+# follows on its database and repairs fast hold.
+set corners [list $eco_corner]
+set eco_input  [expr {$eco_corner eq "slow" ? "route" : "eco_slow"}]
+read_db $build_dir/$eco_input.odb
 source flow/views.tcl
 set sdc_file $::env(SDC_FILE)
 set ::clock_tree_built 1
@@ -24,10 +32,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 
-# The extraction of the routed database serves both corners
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/route.spef
-}
+# The extraction of the routed database; nets that the slow session
+# changed are estimated by the resizer
+read_spef $build_dir/route.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -74,75 +81,75 @@ global_route -start_incremental -allow_congestion
 # SRAM clock lead on the routed trees
 # ----------------------------------------------------------------------------
 
-# The clock tree stage sets the SRAM branch's lead on placement estimates.
-# On the first routed chip the register trees came out about 2 ns slower
-# than estimated, because their wires go around the macros, while the SRAM
-# branch kept its length: the SRAM pins led the bank registers by about
-# 2 ns instead of macro_clock_lead, and the bank write paths missed setup
-# by 3 ns. Delay cells ahead of the branch root bring the lead back.
-proc plain_name {object} {
-  return [string map {\\ {}} [$object getName]]
-}
+if {$eco_corner eq "slow"} {
+  # The clock tree stage sets the SRAM branch's lead on placement estimates.
+  # On the first routed chip the register trees came out about 2 ns slower
+  # than estimated, because their wires go around the macros, while the SRAM
+  # branch kept its length: the SRAM pins led the bank registers by about
+  # 2 ns instead of macro_clock_lead, and the bank write paths missed setup
+  # by 3 ns. Delay cells ahead of the branch root bring the lead back.
+  proc plain_name {object} {
+    return [string map {\\ {}} [$object getName]]
+  }
 
-proc sta_pin {iterm} {
-  set name "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
-  return [get_pins [string map {[ \\[ ] \\]} $name]]
-}
+  proc sta_pin {iterm} {
+    set name "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+    return [get_pins [string map {[ \\[ ] \\]} $name]]
+  }
 
-proc mean_arrival {iterms} {
-  set values [lmap iterm $iterms {get_property [sta_pin $iterm] arrival_max_rise}]
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
+  proc mean_arrival {iterms} {
+    set values [lmap iterm $iterms {get_property [sta_pin $iterm] arrival_max_rise}]
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  }
 
-set macro_pins {}
-set bank_pins  {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master in $macro_masters} {
-    foreach term {A_CLK B_CLK} {
-      set iterm [$inst findITerm $term]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend macro_pins $iterm
+  set macro_pins {}
+  set bank_pins  {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $macro_masters} {
+      foreach term {A_CLK B_CLK} {
+        set iterm [$inst findITerm $term]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          lappend macro_pins $iterm
+        }
       }
+    } elseif {$master eq $scan_flop_cell && [string match {u_core/*_bank\[*\].u_hist_bank/*} [plain_name $inst]]} {
+      lappend bank_pins [$inst findITerm CLK]
     }
-  } elseif {$master eq $scan_flop_cell && [string match {u_core/*_bank\[*\].u_hist_bank/*} [plain_name $inst]]} {
-    lappend bank_pins [$inst findITerm CLK]
   }
-}
-set branch_root [$block findInst clk_macro_root]
-if {[llength $macro_pins] == 0 || [llength $bank_pins] == 0 || $branch_root eq "NULL"} {
-  error "eco: SRAM clock pins, bank registers or the SRAM branch root not found"
-}
-set step_count 0
-for {set step 0} {$step < $macro_delay_limit} {incr step} {
-  set lead [expr {[mean_arrival $bank_pins] - [mean_arrival $macro_pins]}]
-  puts [format "eco: SRAM clock lead %.3f ns against %.3f ns" $lead $macro_clock_lead]
-  if {$lead - $macro_clock_lead < $macro_delay_step / 2.0} {
-    break
+  set branch_root [$block findInst clk_macro_root]
+  if {[llength $macro_pins] == 0 || [llength $bank_pins] == 0 || $branch_root eq "NULL"} {
+    error "eco: SRAM clock pins, bank registers or the SRAM branch root not found"
   }
-  set root_input [$branch_root findITerm A]
-  lassign [$branch_root getLocation] x y
-  insert_buffer -buffer_cell $macro_delay_cell \
-    -net [get_nets [string map {[ \\[ ] \\]} [plain_name [$root_input getNet]]]] \
-    -load_pins [sta_pin $root_input] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name clk_macro_delay_$step -net_name clk_macro_delay_net_$step
-  # insert_buffer appends a number to the names it is given, so the new
-  # net is found through the root's input
-  [$root_input getNet] setSigType CLOCK
-  incr step_count
+  set step_count 0
+  for {set step 0} {$step < $macro_delay_limit} {incr step} {
+    set lead [expr {[mean_arrival $bank_pins] - [mean_arrival $macro_pins]}]
+    puts [format "eco: SRAM clock lead %.3f ns against %.3f ns" $lead $macro_clock_lead]
+    if {$lead - $macro_clock_lead < $macro_delay_step / 2.0} {
+      break
+    }
+    set root_input [$branch_root findITerm A]
+    lassign [$branch_root getLocation] x y
+    insert_buffer -buffer_cell $macro_delay_cell \
+      -net [get_nets [string map {[ \\[ ] \\]} [plain_name [$root_input getNet]]]] \
+      -load_pins [sta_pin $root_input] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clk_macro_delay_$step -net_name clk_macro_delay_net_$step
+    # insert_buffer appends a number to the names it is given, so the new
+    # net is found through the root's input
+    [$root_input getNet] setSigType CLOCK
+    incr step_count
+  }
+  puts "eco: $step_count delay cells ahead of the SRAM branch root"
 }
-puts "eco: $step_count delay cells ahead of the SRAM branch root"
 
-# Slew, capacitance and fanout on the extracted wires. The test pins stay
-# held: every mode holds scan_en and test_mode constant, so no timing check
-# sees a slew on their trees.
-repair_design
-
-# Same corner mix as at the clock tree: the result outputs keep their hold
-# for the routed reports, which read one corner a session
-set_false_path -hold -to [get_ports {res_valid res_sof res_data[*]}]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Slew, capacitance and fanout on the extracted wires, then setup, at the
+# slow corner. The test pins stay held: every mode holds scan_en and
+# test_mode constant, so no timing check sees a slew on their trees.
+if {$eco_corner eq "slow"} {
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
 
 # In shift mode the tester may change the APB inputs at the clock edge
 # (a minimum input delay of 0, against 2 ns in function), and the APB
@@ -190,33 +197,6 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 
 global_route -end_incremental -allow_congestion
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Detailed route of the touched nets
-# ----------------------------------------------------------------------------
-
-detailed_route \
-  -output_drc $build_dir/eco_drc.rpt \
-  -droute_end_iter $eco_route_passes \
-  -verbose 1
-
-set antenna_count [check_antennas]
-set drc_count 0
-if {[file exists $build_dir/eco_drc.rpt]} {
-  set handle [open $build_dir/eco_drc.rpt]
-  set drc_count [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-}
-puts "eco: $drc_count DRC markers, $antenna_count antenna violations"
-
-# Signal ports on the top signal layer, as the floorplan stage now places
-# them; a database from before that change gets them moved here
-source flow/port_layer.tcl
-puts "eco: [move_signal_ports [lindex $signal_layers end]] signal ports moved to [lindex $signal_layers end]"
-
-write_db      $build_dir/final.odb
-write_def     $build_dir/final.def
-write_verilog $build_dir/final.v
+report_worst_slack -max
+report_worst_slack -min
+write_db $build_dir/eco_$eco_corner.odb

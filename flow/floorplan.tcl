@@ -139,15 +139,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The core is centred with one margin all round, sized for the target
-# utilization of cells and macros together.
+# The core keeps its frozen size, centred in the ring
 set inner_width  [expr {$die_width - 2 * $ring_offset}]
 set inner_height [expr {$die_height - 2 * $ring_offset}]
-set core_area    [expr {($cell_area + $macro_area) / $core_utilization}]
-set sum          [expr {$inner_width + $inner_height}]
-set margin       [expr {($sum - sqrt($sum * $sum - 4.0 * ($inner_width * $inner_height - $core_area))) / 4.0}]
-set core_width   [snap [expr {$inner_width - 2 * $margin}] $site_width]
-set core_height  [snap [expr {$inner_height - 2 * $margin}] $row_height]
+if {$core_width > $inner_width || $core_height > $inner_height} {
+  error "floorplan: the core does not fit inside the pad ring"
+}
 set core_lx      [expr {round(($die_width - $core_width) / 2 / $site_width) * $site_width}]
 set core_ly      [expr {round(($die_height - $core_height) / 2 / $row_height) * $row_height}]
 set core_ux      [expr {$core_lx + $core_width}]
@@ -331,6 +328,6 @@ foreach inst [concat $bank_macros $map_macros] {
   keep_out [expr {$lx - $column_gap}] $ly $lx $uy
   keep_out $ux $ly [expr {$ux + $column_gap}] $uy
 }
-cut_rows -halo_width_x $column_gap -halo_width_y 0
+cut_rows -halo_width_x $column_gap -halo_width_y $row_halo
 
 write_db $build_dir/floorplan.odb

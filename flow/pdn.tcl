@@ -78,6 +78,10 @@ set via     [$tech findVia TopVia2EWNS]
 set via_pitch [expr {round(1.96 * $dbu)}]
 set via_edge  [expr {round(0.95 * $dbu)}]
 
+# A grid array's outer cuts sit 0.5 um inside its metal, so a new cut centre
+# at 0.5 - 0.45 + 1.06 + 0.45 = 1.56 um outside that metal keeps the spacing
+set via_clearance [expr {round(1.6 * $dbu)}]
+
 proc rail_span {master pin_name} {
   foreach mpin [[$master findMTerm $pin_name] getMPins] {
     foreach box [$mpin getGeometry] {
@@ -105,16 +109,51 @@ proc ring_side {net edge} {
   return [lrange $best 1 end]
 }
 
-proc via_array {swire x1 y1 x2 y2} {
-  for {set x [expr {$x1 + $::via_edge}]} {$x + $::via_edge <= $x2} {incr x $::via_pitch} {
-    for {set y [expr {$y1 + $::via_edge}]} {$y + $::via_edge <= $y2} {incr y $::via_pitch} {
-      odb::dbSBox_create $swire $::via $x $y STRIPE
+# pdngen has already joined its TopMetal1 stripes to the ring. A strap cut
+# closer than the kit's TopVia2 spacing to one of those arrays merges with
+# it (TV2.a, TV2.b), so cuts keep clear of every TopVia2 on the net.
+proc grid_cuts {net} {
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via ne "NULL" && [$via getBottomLayer] eq $::tm1 && [$via getTopLayer] eq $::tm2} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
     }
   }
+  return $boxes
+}
+
+proc via_array {swire x1 y1 x2 y2} {
+  set clear $::via_clearance
+  set count 0
+  for {set x [expr {$x1 + $::via_edge}]} {$x + $::via_edge <= $x2} {incr x $::via_pitch} {
+    for {set y [expr {$y1 + $::via_edge}]} {$y + $::via_edge <= $y2} {incr y $::via_pitch} {
+      set free 1
+      foreach box $::grid_cut_boxes([[$swire getNet] getName]) {
+        lassign $box bx1 by1 bx2 by2
+        if {$x > $bx1 - $clear && $x < $bx2 + $clear && $y > $by1 - $clear && $y < $by2 + $clear} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        odb::dbSBox_create $swire $::via $x $y STRIPE
+        incr count
+      }
+    }
+  }
+  return $count
 }
 
 set vdd_net [$block findNet VDD]
 set vss_net [$block findNet VSS]
+set grid_cut_boxes(VDD) [grid_cuts $vdd_net]
+set grid_cut_boxes(VSS) [grid_cuts $vss_net]
 set vdd_wire [odb::dbSWire_create $vdd_net ROUTED]
 set vss_wire [odb::dbSWire_create $vss_net ROUTED]
 set strap [expr {round($pad_strap_width * $dbu)}]

@@ -44,6 +44,7 @@ unset_dont_touch [get_cells u_core/u_scan_out_tie_*]
 # all belong to that bank.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
 
 proc plain {object} {
   return [string map {\\ {}} [$object getName]]
@@ -52,6 +53,9 @@ proc plain {object} {
 proc seed_key {inst} {
   if {[regexp {^u_core/(coarse|fine)_bank\[([0-9]+)\]\.} [plain $inst] -> kind index]} {
     return [list $kind $index]
+  }
+  if {[string match "u_core/u_reg_file/*" [plain $inst]]} {
+    return reg_file
   }
   return other
 }
@@ -122,6 +126,23 @@ foreach row_banks $bank_rows {
   }
 }
 
+# The register file serves every unit, and global placement drew it into
+# the gate map's channel, the most crowded of the chip. It is held in the
+# south strip beside the APB slave, below the lowest macro row.
+set lowest_macro [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set lowest_macro [expr {min($lowest_macro, [[$inst getBBox] yMin])}]
+  }
+}
+set region [odb::dbRegion_create $block reg_file]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$core xMin] [$core yMin] [$core xMax] \
+  [expr {$lowest_macro - round($row_halo * $dbu)}]
+set region_of(reg_file) $region
+set region_area(reg_file) 0
+incr region_count
+
 set held 0
 foreach inst [$block getInsts] {
   set key [cell_key $inst]
@@ -134,17 +155,15 @@ foreach inst [$block getInsts] {
   set region_area([$region getName]) [expr {$region_area([$region getName]) + [$master getWidth] * [$master getHeight]}]
   incr held
 }
-foreach row_banks $bank_rows {
-  set kind [lindex $row_banks 0]
-  foreach {upper lower} [lrange $row_banks 1 end] {
-    set region $region_of([list $kind $upper])
-    set box [lindex [$region getBoundaries] 0]
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  if {$box ne ""} {
     set area [expr {double([$box getDX]) * [$box getDY]}]
     puts [format "place: region %s holds %.0f um2 of cells, %.0f%% of its area" [$region getName] \
       [expr {$region_area([$region getName]) / double($dbu * $dbu)}] [expr {100.0 * $region_area([$region getName]) / $area}]]
   }
 }
-puts "place: $held cells held in $region_count bank regions"
+puts "place: $held cells held in $region_count regions"
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -152,51 +171,4 @@ puts "place: $held cells held in $region_count bank regions"
 
 global_placement -timing_driven -routability_driven -density $place_density
 
-estimate_parasitics -placement
-report_worst_slack -max
-report_tns
-
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-
-# repair_design passes over nets that case analysis holds constant, which
-# would leave the scan enable as one wire to every flop. The test pins
-# are freed for the electrical repair and held at 0 again for timing.
-proc repair_electrical {} {
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-}
-
-repair_electrical
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-
-# ----------------------------------------------------------------------------
-# Legalization
-# ----------------------------------------------------------------------------
-
-# A failed legalization leaves its database behind for a look at the cells
-if {[catch {detailed_placement -max_displacement $max_displacement} message]} {
-  write_db $build_dir/place_failed.odb
-  error $message
-}
-optimize_mirroring
-
-# Legalization moves some drivers far enough to break the slew limit again,
-# and the buffers that fix it cost setup, so both repairs run once more
-estimate_parasitics -placement
-repair_electrical
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-detailed_placement -incremental -max_displacement $max_displacement
-check_placement -verbose
-
-# Buffers and ties added here join the supply nets
-global_connect
-
-estimate_parasitics -placement
-report_worst_slack -max
-report_tns
-report_design_area
-
-write_db $build_dir/placed.odb
+write_db $build_dir/global.odb

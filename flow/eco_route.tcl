@@ -1,0 +1,40 @@
+# ============================================================================
+# eco_route.tcl: detailed route of the nets that the ECO changed
+# ============================================================================
+
+source flow/config.tcl
+set build_dir $::env(BUILD_DIR)
+set_thread_count $backend_thread_count
+
+# Nets that kept their wires stay as they are; the others have their
+# global routes from the ECO sessions as guides
+read_db $build_dir/eco_fast.odb
+source flow/views.tcl
+
+set_routing_layers -signal $route_layers -clock $route_layers
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+detailed_route \
+  -output_drc $build_dir/eco_drc.rpt \
+  -droute_end_iter $eco_route_passes \
+  -verbose 1
+
+set antenna_count [check_antennas]
+set drc_count 0
+if {[file exists $build_dir/eco_drc.rpt]} {
+  set handle [open $build_dir/eco_drc.rpt]
+  set drc_count [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+puts "eco: $drc_count DRC markers, $antenna_count antenna violations"
+
+# Signal ports on the top signal layer, as the floorplan stage now places
+# them; a database from before that change gets them moved here
+source flow/port_layer.tcl
+puts "eco: [move_signal_ports [lindex $signal_layers end]] signal ports moved to [lindex $signal_layers end]"
+
+write_db      $build_dir/final.odb
+write_def     $build_dir/final.def
+write_verilog $build_dir/final.v
