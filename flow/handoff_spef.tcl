@@ -1,0 +1,18 @@
+# ============================================================================
+# handoff_spef.tcl: extracted parasitics of the final chip per corner
+# ============================================================================
+
+source flow/config.tcl
+set build_dir $::env(BUILD_DIR)
+set views_dir $build_dir/views
+set_thread_count $thread_count
+
+read_db $build_dir/final.odb
+extract_parasitics -ext_model_file $rcx_rules -corner_cnt 1
+
+# The kit's extraction rules hold a single RC model, so every timing corner
+# gets the same parasitics under its own name
+file mkdir $views_dir
+foreach corner {slow typ fast} {
+  write_spef $views_dir/${design_name}_$corner.spef
+}
