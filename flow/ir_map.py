@@ -1,5 +1,5 @@
 # ============================================================================
-# ir_map.py: IR drop map of the worst rail as a PNG
+# ir_map.py: IR drop map of each core rail as a PNG
 # ============================================================================
 
 import argparse
@@ -18,6 +18,12 @@ EMPTY = (225, 225, 225)
 INK = (0, 0, 0)
 OVER_BAR = (200, 0, 200)
 
+RAILS = ("VDD", "VSS")
+
+# The specification's limit holds at 1.25 times the virus power, and a
+# static drop scales with the current
+POWER_SCALE = 1.25
+
 
 def fail(message):
     sys.exit(f"ir_map: {message}")
@@ -27,8 +33,19 @@ def fail(message):
 # Inputs
 # ----------------------------------------------------------------------------
 
+def read_json(path):
+    if not os.path.isfile(path):
+        fail(f"no report {path}")
+    try:
+        return json.load(open(path))
+    except ValueError as error:
+        fail(f"cannot read {path}: {error}")
+
+
 def read_drops(path):
     """(x, y, volts) of each cell supply pin."""
+    if not os.path.isfile(path):
+        fail(f"no voltage file {path}")
     points = []
     with open(path, newline="") as stream:
         reader = csv.DictReader(stream)
@@ -47,7 +64,7 @@ def read_drops(path):
 
 def drop_item(report, net):
     """Share, bar and millivolts of a rail, as the ir check reports them."""
-    for item in report["checks"]["ir"].get("items", []):
+    for item in report["checks"]["ir"].get("items") or []:
         if item["name"] == f"drop/{net}":
             found = re.match(r"([-\d.e+]+) % \(at most ([\d.e+]+)\), ([-\d.e+]+) mV at (\S+)", item["text"])
             if not found:
@@ -60,8 +77,9 @@ def setup_wns(report):
     """The run's setup slack: a figure of the whole run, else of its slack check."""
     value = report.get("figures", {}).get("setup_slack_ns")
     if value is None:
-        value = report["checks"].get("slack", {}).get("figures", {}).get("setup_slack_ns")
-    return value["value"] if isinstance(value, dict) else value
+        value = report.get("checks", {}).get("slack", {}).get("figures", {}).get("setup_slack_ns")
+    value = value["value"] if isinstance(value, dict) else value
+    return value if isinstance(value, (int, float)) else None
 
 
 # ----------------------------------------------------------------------------
@@ -193,57 +211,40 @@ def write_png(path, image):
 
 
 # ----------------------------------------------------------------------------
+# Rails
+# ----------------------------------------------------------------------------
+
+def read_rail(report, folder, net):
+    """Report figures of one rail and the drop at each of its pins."""
+    share, bar_pct, millivolts, place = drop_item(report, net)
+    if share <= 0:
+        fail(f"the ir check gives {net} a drop of {share} %")
+    supply = millivolts / share * 100 / 1e3
+    name = f"{net}.voltage.csv"
+    points = read_drops(os.path.join(folder, name))
+
+    # A power rail is measured down from its supply, which the report
+    # gives only to three digits, so it is taken from the lowest pin.
+    if sum(volts for _, _, volts in points) / len(points) > supply / 2:
+        top = min(volts for _, _, volts in points) + millivolts / 1e3
+        if abs(top - supply) > 0.01 * supply:
+            fail(f"{name}: the report's drop and share give {supply:.3f} V, the pins {top:.3f} V")
+        supply = top
+        points = [(x, y, supply - volts) for x, y, volts in points]
+    worst = max(point[2] for point in points)
+    if abs(1e3 * worst - millivolts) > 0.01 * millivolts + 0.01:
+        fail(f"{name} gives {1e3 * worst:.3f} mV at worst, the report {millivolts:.3f} mV")
+    return {"share": share, "bar": bar_pct, "millivolts": millivolts, "place": place, "supply": supply,
+            "points": points}
+
+
+# ----------------------------------------------------------------------------
 # Map
 # ----------------------------------------------------------------------------
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("run", help="out folder of a signoff run with power and ir")
-    parser.add_argument("png", help="picture to write")
-    parser.add_argument("--timing", help="report.json that holds the setup slack, if not the run's own")
-    parser.add_argument("--title", help="first line of the picture; default: the run folder")
-    args = parser.parse_args()
-
-    report_path = os.path.join(args.run, "report.json")
-    if not os.path.isfile(report_path):
-        fail(f"no report {report_path}")
-    report = json.load(open(report_path))
-    if "ir" not in report["checks"]:
-        fail(f"{report_path} has no ir check")
-    timing = json.load(open(args.timing)) if args.timing else report
-    wns = setup_wns(timing)
-    if wns is None:
-        fail(f"{args.timing or report_path} holds no setup_slack_ns")
-
-    # Rails and their worst drop
-    rails = {}
-    folder = os.path.join(args.run, "ir")
-    names = sorted(name for name in os.listdir(folder) if name.endswith(".voltage.csv")) if os.path.isdir(folder) else []
-    if not names:
-        fail(f"{folder} holds no voltage file")
-    for name in names:
-        net = name[: -len(".voltage.csv")]
-        share, bar_pct, millivolts, place = drop_item(report, net)
-        supply = millivolts / share * 100 / 1e3
-        points = read_drops(os.path.join(folder, name))
-
-        # A power rail is measured down from its supply, which the report
-        # gives only to three digits, so it is taken from the lowest pin.
-        if sum(volts for _, _, volts in points) / len(points) > supply / 2:
-            top = min(volts for _, _, volts in points) + millivolts / 1e3
-            if abs(top - supply) > 0.01 * supply:
-                fail(f"{name}: the report's drop and share give {supply:.3f} V, the pins {top:.3f} V")
-            supply = top
-            points = [(x, y, supply - volts) for x, y, volts in points]
-        worst = max(point[2] for point in points)
-        if abs(1e3 * worst - millivolts) > 0.01 * millivolts + 0.01:
-            fail(f"{name} gives {1e3 * worst:.3f} mV at worst, the report {millivolts:.3f} mV")
-        rails[net] = (share, bar_pct, millivolts, place, supply, points)
-        print(f"{net:<6} {len(points):>7} pins  {millivolts:7.2f} mV  {share:5.2f} % of {supply:.2f} V  "
-              f"bar {bar_pct:.2f} %  at {place}")
-    net = max(rails, key=lambda name: rails[name][0])
-    share, bar_pct, millivolts, place, supply, points = rails[net]
-    bar_volts = bar_pct / 100 * supply
+def draw_map(path, title, net, rail, wns, worse):
+    points = rail["points"]
+    bar_volts = rail["bar"] / 100 * rail["supply"]
 
     # Raster of the worst drop in each pixel
     x_low = min(point[0] for point in points)
@@ -260,40 +261,81 @@ def main():
             if 0 <= key[0] < columns and 0 <= key[1] < rows:
                 cells[key] = max(cells.get(key, 0.0), drop)
 
+    lines = [
+        title,
+        f"{net}{', the worse rail' if worse else ''}, at the virus power:",
+        f"  worst drop {rail['millivolts']:.2f} mV = {rail['share']:.2f} % of {rail['supply']:.2f} V, "
+        f"bar {rail['bar']:.2f} %",
+        f"at {POWER_SCALE:g} times the virus power:",
+        f"  worst drop {POWER_SCALE * rail['millivolts']:.2f} mV = {POWER_SCALE * rail['share']:.2f} %, "
+        f"limit {POWER_SCALE * rail['bar']:.2f} %",
+        f"setup WNS {wns:+.3f} ns",
+    ]
     margin = 20
-    legend = 140
-    text_height = 110
-    image = [[BACKGROUND] * (columns + 2 * margin + legend) for _ in range(rows + 2 * margin + text_height)]
+    legend = 240
+    line_height = 22
+    text_height = len(lines) * line_height + 20
+    width = max(columns + 2 * margin + legend, 2 * margin + max(len(line) for line in lines) * 6 * TEXT_SCALE)
+    image = [[BACKGROUND] * width for _ in range(rows + 2 * margin + text_height)]
     fill(image, margin, margin, columns, rows, EMPTY)
     for (column, row), drop in cells.items():
         colour = OVER_BAR if drop > bar_volts else heat(drop / bar_volts)
         image[margin + row][margin + column] = colour
 
-    # Scale from 0 to the bar
+    # Scale from 0 to the bar, also read at the scaled power
     scale_x = margin + columns + 30
     for step in range(rows):
         fraction = 1.0 - step / max(rows - 1, 1)
         fill(image, scale_x, margin + step, 24, 1, heat(fraction))
     fill(image, scale_x, margin - 14, 24, 10, OVER_BAR)
     draw_text(image, scale_x + 30, margin - 16, "over")
-    draw_text(image, scale_x + 30, margin, f"{1e3 * bar_volts:.1f} mV")
+    draw_text(image, scale_x + 30, margin + 4, f"{1e3 * bar_volts:.1f} mV")
+    draw_text(image, scale_x + 30, margin + 24, f"x{POWER_SCALE:g}: {POWER_SCALE * 1e3 * bar_volts:.1f} mV")
     draw_text(image, scale_x + 30, margin + rows - 14, "0 mV")
 
-    # Figures
     text_y = margin + rows + 16
-    title = args.title or os.path.basename(os.path.normpath(args.run))
-    lines = [
-        title,
-        f"{net}: worst drop {millivolts:.2f} mV = {share:.2f} % of {supply:.2f} V",
-        f"bar {bar_pct:.2f} % = {1e3 * bar_volts:.1f} mV",
-        f"setup WNS {wns:+.3f} ns",
-    ]
     for index, line in enumerate(lines):
-        draw_text(image, margin, text_y + index * 22, line)
+        draw_text(image, margin, text_y + index * line_height, line)
+    write_png(path, image)
 
-    write_png(args.png, image)
-    print(f"{net} is the worst rail: {millivolts:.2f} mV, {share:.2f} % against {bar_pct:.2f} %; "
-          f"setup WNS {wns:+.3f} ns; map in {args.png}")
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("run", help="out folder of a signoff run with power and ir")
+    parser.add_argument("png", help="picture path; each rail's map gets the rail name added (ir_map_VDD.png)")
+    parser.add_argument("--timing", help="report.json that holds the setup slack, if not the run's own")
+    parser.add_argument("--name", help="run name in the title; default: the run folder's name")
+    args = parser.parse_args()
+
+    report_path = os.path.join(args.run, "report.json")
+    report = read_json(report_path)
+    if "ir" not in report.get("checks", {}):
+        fail(f"{report_path} has no ir check")
+    timing = read_json(args.timing) if args.timing else report
+    wns = setup_wns(timing)
+    if wns is None:
+        fail(f"{args.timing or report_path} holds no setup_slack_ns")
+
+    folder = os.path.join(args.run, "ir")
+    if not os.path.isdir(folder):
+        fail(f"no ir folder {folder}")
+    rails = {}
+    for net in RAILS:
+        rail = read_rail(report, folder, net)
+        rails[net] = rail
+        print(f"{net:<6} {len(rail['points']):>7} pins  {rail['millivolts']:7.2f} mV  {rail['share']:5.2f} % of "
+              f"{rail['supply']:.2f} V  bar {rail['bar']:.2f} %  x{POWER_SCALE:g} {POWER_SCALE * rail['share']:.2f} %  "
+              f"at {rail['place']}")
+    worse = max(rails, key=lambda net: rails[net]["share"])
+
+    title = args.name or os.path.basename(os.path.normpath(args.run))
+    stem = args.png[:-len(".png")] if args.png.endswith(".png") else args.png
+    for net, rail in rails.items():
+        path = f"{stem}_{net}.png"
+        draw_map(path, title, net, rail, wns, net == worse)
+        print(f"{net} map in {path}")
+    print(f"{worse} is the worse rail: {rails[worse]['millivolts']:.2f} mV, {rails[worse]['share']:.2f} % against "
+          f"{rails[worse]['bar']:.2f} %; setup WNS {wns:+.3f} ns")
 
 
 if __name__ == "__main__":
