@@ -14,8 +14,9 @@ VIEW_SPEF    := $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef)
 VIEW_LIB     := $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
 VIEW_SDC     := $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc)
 VIEW_GDS     := $(VIEWS)/$(DESIGN).gds
+VIEW_CHAINS  := $(VIEWS)/$(DESIGN)_chains.json
 
-views: $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_SPEF) $(VIEW_LIB) $(VIEW_SDC) $(VIEW_GDS)
+views: $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_SPEF) $(VIEW_LIB) $(VIEW_SDC) $(VIEW_GDS) $(VIEW_CHAINS)
 
 # The views are taken from the final database and GDS as they stand and
 # never rebuild them, so that every view is of the chip that was signed
@@ -51,6 +52,10 @@ $(B)/views_sdc.stamp: FORCE
 $(B)/views_gds.stamp: FORCE
 	@$(call NEED,$(B)/final.gds,gds)
 	@$(STAMP) $@ $(B)/final.gds
+
+$(B)/views_chains.stamp: FORCE
+	@$(call NEED,$(B)/chains.json,stitch)
+	@$(STAMP) $@ $(B)/chains.json
 
 $(B)/pads.stamp: FORCE
 	@$(call NEED,$(B)/floorplan.odb,floorplan)
@@ -90,6 +95,11 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(B)/views_sdc.stamp
 $(VIEW_GDS): $(B)/views_gds.stamp
 	@mkdir -p $(VIEWS)
 	cp $(B)/final.gds $@
+
+# Scan chains in shift order, for the tester
+$(VIEW_CHAINS): $(B)/views_chains.stamp
+	@mkdir -p $(VIEWS)
+	cp $(B)/chains.json $@
 
 # ----------------------------------------------------------------------------
 # Pad list
