@@ -29,7 +29,7 @@ NEED = test -f $(1) || { echo "handoff: no $(1), which make $(2) builds"; exit 1
 
 $(B)/views_lef.stamp: FORCE
 	@$(call NEED,$(B)/final.odb,route)
-	@$(STAMP) $@ $(B)/final.odb flow/handoff_lef.tcl
+	@$(STAMP) $@ $(B)/final.odb flow/handoff_lef.tcl flow/port_layer.tcl
 
 $(B)/views_netlist.stamp: FORCE
 	@$(call NEED,$(B)/final.odb,route)
