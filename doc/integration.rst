@@ -61,7 +61,8 @@ Pad timing at the board
 
 Every figure below applies at the chip pins, against the rising edge of the clock named with it, and is the budget
 that the chip's constraints hold it to at every corner. The board and the flex cable must fit their own delays and
-skews into what is left. Inputs were timed with the edges of a standard buffer (sg13g2_buf_4) at the pin, and outputs into 10 pF.
+skews into what is left. Inputs were timed with the edges of a standard buffer (sg13g2_buf_4) at the pin, and outputs
+into 10 pF.
 
 The sensor link is source-synchronous. The sensor must launch ``sns_valid`` and ``sns_data`` so that they change no
 earlier than 0 ns and settle no later than 4.5 ns after a rising edge of ``sns_clk`` at the chip pins. The chip samples
@@ -72,8 +73,7 @@ the rising edge of ``res_clk`` that samples them and change no earlier than that
 setup time of 7.5 ns and a hold time of 0 ns at the chip pins, so any delay of the ``res_clk`` line beyond that of the
 data lines comes out of the receiver's hold time.
 
-The APB is system-synchronous, so the host's clock-to-output, the board delays and the clock skew between host and
-chip all count against the figures below.
+The budgets of every pin are given below.
 
 ====================================================  =========  ======================================================
 Pins                                                  Clock      At the chip pins
@@ -132,9 +132,6 @@ The chip is brought up as follows.
 6. Optionally write a first gate map through MEM_SEL = 12, MEM_ADDR, MEM_DATA and MEM_CMD. Without it the first frame
    runs with no fine gates and gives coarse candidates only.
 7. Write CTRL.ACQ_EN = 1.
-
-In test mode the synchronizers are bypassed and the reset pins reach the flip-flops directly, so both must be held high
-during scan shift.
 
 =========
 Operation
@@ -200,7 +197,8 @@ latches are delivered with the views as the chain list. The macros are not scann
 
 A shift is carried out as follows.
 
-1. Hold ``rst_n`` and ``apb_presetn`` high and ``mbist_start`` low.
+1. Hold ``rst_n`` and ``apb_presetn`` high, because in test mode they bypass the synchronizers and reach the
+   flip-flops directly, and hold ``mbist_start`` low.
 2. Set ``test_mode`` and ``scan_en`` to 1. The divider is bypassed, so ``res_clk`` and the result registers run on
    clk_core, and every clock gate is open.
 3. Drive clk_core, ``sns_clk`` and ``apb_pclk`` from one 40 ns tester source, in phase.
@@ -260,8 +258,8 @@ Hand-off views
 ===============
 
 ``make views`` writes the views below into views/ in the build folder, from the final database and GDS as they
-stand. It does not rebuild them, so every view is of the chip that was signed off. ``make pads`` regenerates the pad
-list from the floorplan database.
+stand. It does not rebuild them, so the views are of the database that went through sign-off. ``make pads`` regenerates
+the pad list from the floorplan database.
 
 ===============================  ======================================================================================
 File                             Contents
