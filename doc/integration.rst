@@ -258,8 +258,8 @@ Hand-off views
 ===============
 
 ``make views`` writes the views below into views/ in the build folder, from the final database and GDS as they
-stand. It does not rebuild them, so the views are of the database that went through sign-off. ``make pads`` regenerates
-the pad list from the floorplan database.
+stand. It does not rebuild them, so the views are of the database that went through sign-off. ``make pads``
+regenerates the pad list from the floorplan database.
 
 ===============================  ======================================================================================
 File                             Contents
