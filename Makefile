@@ -284,7 +284,7 @@ FORCE:
 # Targets kept beside their sources
 # ----------------------------------------------------------------------------
 
-include $(wildcard model/*.mk tests/*/*.mk)
+include $(wildcard model/*.mk tests/*/*.mk) flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Checks run on every landing
