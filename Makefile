@@ -187,11 +187,12 @@ $(B)/route.spef: $(B)/route.odb
 	STAGE=route $(call TIMED,extract_route) $(BACKEND) flow/extract.tcl > $(LOGS)/extract_route.log 2>&1 \
 	  || { tail -20 $(LOGS)/extract_route.log; exit 1; }
 
-# The ECO repairs one corner a session, slow then fast, and eco_route.tcl
-# routes the changed nets and writes final.odb, final.def and final.v
+# The ECO repairs both corners, then hold into the result clock at the fast
+# corner alone, and eco_route.tcl routes the changed nets and writes
+# final.odb, final.def and final.v
 $(B)/final.odb: $(B)/eco.stamp
-	CORNER=slow $(call TIMED,eco_slow) $(BACKEND) flow/eco.tcl > $(LOGS)/eco_slow.log 2>&1 \
-	  || { tail -20 $(LOGS)/eco_slow.log; exit 1; }
+	CORNER=main $(call TIMED,eco_main) $(BACKEND) flow/eco.tcl > $(LOGS)/eco_main.log 2>&1 \
+	  || { tail -20 $(LOGS)/eco_main.log; exit 1; }
 	CORNER=fast $(call TIMED,eco_fast) $(BACKEND) flow/eco.tcl > $(LOGS)/eco_fast.log 2>&1 \
 	  || { tail -20 $(LOGS)/eco_fast.log; exit 1; }
 	$(call TIMED,eco_route) $(BACKEND) flow/eco_route.tcl > $(LOGS)/eco_route.log 2>&1 \

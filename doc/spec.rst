@@ -406,10 +406,16 @@ Lane count
 ----------
 
 LANES is the sizing parameter. It is set once after the first synthesis, to the value in 26..40 whose instance count
-comes nearest 31,000. The first synthesis counted 41,279 instances at 32 lanes and 38,847 at 26 lanes (standard cells
-without buffers and ties, plus 13 macros and 92 pads), about 405 cells a lane, so every value in the range lies above
-31,000 and the rule selects the lower end. LANES is 26. The readout then takes 28,812 cycles in the workload run, which
-leaves 4% of the flyback. The lane count and its figures are recorded in the run record of the lane choice.
+comes nearest 31,000. The first synthesis counted 41,279 instances at 32 lanes and 38,847 at 26 lanes, about 405 cells
+a lane, so every value in the range lies above 31,000 and the rule selects the lower end. LANES is 26. The readout then
+takes 28,812 cycles in the workload run, which leaves 4% of the flyback. The lane count and its figures are recorded in
+the run record of the lane choice.
+
+Instances are counted one way throughout: the synthesized standard cells without buffers and tie cells, plus the 13
+macros and the 92 pads. The synthesis of the frozen RTL counts 38,625 instances (38,520 standard cells), and this is
+the chip's planned size against the 31,000 of the requirements. The function is neither cut nor padded to reach that
+figure. Placement adds the tie cells, which are shared by up to eight pins within 30 um (2,385 ties for 9,678 tied
+pins, mostly the reset pins of registers without a reset), and the clock tree, repair and hold buffers come on top.
 
 Event rate
 ----------
@@ -634,24 +640,29 @@ Die and core
 ------------
 
 The die is pad-limited. The pads are 80 um wide and 180 um deep, and the corner cells 180 um square. The PDK's seal ring
-keeps the pad ring about 41 um from the die edge. The die size follows from the two longest edges.
+has chamfered corners that reach 44 um in from the die edge, so the pad ring and its corner cells stand 48 um from the
+die edge. The die size follows from the two longest edges, on a 10 um grid.
 
 =========================  ====================================  ============
 Quantity                   Derivation                            Value (um)
 =========================  ====================================  ============
-South pad row              32 x 80 + 2 x 180                     2,920
-Die width                  2,920 + 2 x 41, rounded up            3,010
-West pad row               28 x 80 + 2 x 180                     2,600
-Die height                 2,600 + 2 x 41, rounded up            2,690
-Inside the pad ring        3,010 - 2 x 221 by 2,690 - 2 x 221    2,568 x 2,248
+South pad row              32 x 80 + 1 + 2 x 180                 2,921
+Die width                  2,921 + 2 x 48, rounded up            3,020
+West pad row               28 x 80 + 4 + 2 x 180                 2,604
+Die height                 2,604 + 2 x 48, rounded up            2,700
+Inside the pad ring        3,020 - 2 x 228 by 2,700 - 2 x 228    2,564 x 2,244
 =========================  ====================================  ============
 
-The north edge (19 pads) and the east edge (13 pads) are filled out with I/O fillers.
+The 1 um and 4 um are I/O filler gaps between supply pads that would otherwise abut. The north edge (19 pads) and the
+east edge (13 pads) are filled out with I/O fillers. The die of 8.15 mm2 lies within the outline goal of 8.21 mm2.
 
-The core rectangle is sized at 53% utilization of cells and macros, fixed at RTL freeze. The 13 macros cover
-12 x 0.1507 + 0.0505 = 1.858 mm2 and the standard cells about 0.60 mm2 (estimate), 2.46 mm2 in all, which needs a core of
-4.64 mm2. The core is about 2,350 um x 1,970 um (4.63 mm2), centred in the ring. The 109 um on each side and the 139 um
-above and below, between the core and the pads, carry the core power ring.
+The core rectangle is 2,346.72 x 2,026.08 um (4.75 mm2), fixed at RTL freeze at 53% utilization of cells and macros, and
+centred in the ring. The 13 macros cover 12 x 0.1507 + 0.0505 = 1.858 mm2 and the synthesized standard cells 0.66 mm2.
+The 109 um on each side and the 109 um above and below, between the core and the pads, carry the core power ring.
+
+Rows stop 1 um short of every macro edge above and below, and one column gap (40 um) short of its sides. A row that ends
+on a macro edge runs its Metal1 rail and N-well into the macro's outline, against the macro's own Metal1 (M1.b, M1.e) and
+N-well (NW.b, NW.b1).
 
 Regions
 -------
@@ -661,27 +672,37 @@ The floorplan follows the data flow from west to east. The regions are given bel
 =====================  ===================  ===============================================================================
 Region                 Size (um)            Contents
 =====================  ===================  ===============================================================================
-West strip             about 300 wide       Sensor capture and event FIFO beside the west pads, router broadcast to the
+West strip             300 wide             Sensor capture and event FIFO beside the west pads, router broadcast to the
                                             three channel entries
-North-west edge        784 x 64 macro and   Gate map macro with its pins facing down into a channel of about 60 um above the
-                       60 channel           field, which holds the router
-Macro field            about 1,410 x 1,815  Rows from the north: fine banks 0..3, fine banks 4..7, coarse banks 0..3
-East strip             about 636 wide       End of the read mux, correlator lanes, peak picker, divider, allocator and
+North-west edge        784 x 64 macro and   Gate map macro with its pins facing down into a channel of 82.6 um above the
+                       82.6 channel         field, which holds the router
+Macro field            1,411 x 1,807        Rows from the north: fine banks 0..3, fine banks 4..7, coarse banks 0..3
+East strip             636 wide             End of the read mux, correlator lanes, peak picker, divider, allocator and
                                             result port beside the east pads
-South strip            about 80 high        APB slave and BIST controller beside the south pads
+South strip            68 high              Register file, APB slave and BIST controller beside the south pads
 =====================  ===================  ===============================================================================
 
 Across the core the west strip and the field take 300 + 1,411 um, and the east strip takes the remaining 636 um,
 where every vertical run of the east side must go. Down the core the gate map row, its channel, the field and the
-south strip take 64 + 64 + 1,815 + 80 = 2,023 um of the 2,026 um.
+south strip take 64.4 + 82.6 + 1,807 + 68 = 2,022 um of the 2,026 um, the rest being row-grid rounding.
+
+The gate map channel is sized from the router's demand there. The map has about 200 signal pins along its lower edge
+(data in, data out, byte mask, address and control), and on the global routes of the first routed chip 210 to 230 nets
+crossed the 64 um channel horizontally, where its two horizontal layers (Metal3 and Metal5) offer about 235 tracks after
+the routing margins (0.42 um pitch, 30% held back on Metal3 and 15% on Metal5). That channel was full, and most router
+markers lay in it. A channel of 82.6 um offers about 305 tracks, which leaves 25% margin for the same demand and the
+pin access of the map's edge. The extra 20 um come from the back gaps (15 um instead of 20 um) and the south strip.
+
+The register file serves every unit, and placement drew it into the gate map channel. It is held in the south strip,
+which it fills to 34% (53,000 um2 with its scan flops and ties) beside the APB slave that it serves.
 
 Macro rows and channels
 -----------------------
 
 The twelve banks form two columns of three facing pairs, and each channel row is one facing pair in each column. In each
 pair the lower macro is mirrored (MX), so both pin edges face one horizontal channel of 150 um that runs the full width
-of the field and holds the pipelines of its four banks. The backs of neighbouring pairs are 20 um apart for the macro
-grid. The field height is 3 x (2 x 219.77 + 150) + 2 x 20 = 1,809 um (1,815 um on the row grid), and its width
+of the field and holds the pipelines of its four banks. The backs of neighbouring pairs are 15 um apart (18.4 um on the
+row grid). The field height is 3 x (2 x 219.77 + 150) + 2 x 15 = 1,799 um (1,807 um on the row grid), and its width
 2 x 685.49 plus a gap of 40 um between the columns, 1,411 um.
 
 The channel width follows from the bank pipelines. The registers, logic and tie cells that serve one bank alone take

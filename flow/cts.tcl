@@ -271,7 +271,16 @@ if {[llength $bank_pins] == 0} {
 # Tap nets: clk_core above the gates, near the root, with a free load
 proc tap_candidates {} {
   set candidates {}
+
+  # The branch's own nets would close a loop through its root
+  set branch {}
+  foreach net [buffer_tree [[$::root_buffer findITerm X] getNet]] {
+    dict set branch [$net getId] 1
+  }
   foreach net [buffer_tree $::clock_root] {
+    if {[dict exists $branch [$net getId]]} {
+      continue
+    }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [llength [$net getITerms]] >= $::clock_cluster_size} {
       continue

@@ -7,13 +7,19 @@ set build_dir  $::env(BUILD_DIR)
 set eco_corner $::env(CORNER)
 set_thread_count $backend_thread_count
 
-# With both corners in one session, the divided result clock took the slow
-# latency at the fast corner too, and hold repair stopped on a miss of
-# -2.44 ns that sign-off, one corner at a time, does not see. The slow
-# session repairs electrical rules, setup and slow hold; the fast session
-# follows on its database and repairs fast hold.
-set corners [list $eco_corner]
-set eco_input  [expr {$eco_corner eq "slow" ? "route" : "eco_slow"}]
+# The main session repairs both corners together. With both loaded, the
+# divided result clock takes the slow latency at the fast corner too, and
+# hold repair stopped on a miss of -2.44 ns that sign-off, one corner at a
+# time, does not see. Hold into that clock is left to the fast session,
+# which follows on the main session's database with the fast corner alone.
+# A fast session for every endpoint broke setup at the slow corner by
+# 3.7 ns (409 and 1,726 hold buffers on the first routed chip).
+if {$eco_corner eq "fast"} {
+  set corners fast
+  set eco_input eco_main
+} else {
+  set eco_input route
+}
 read_db $build_dir/$eco_input.odb
 source flow/views.tcl
 set sdc_file $::env(SDC_FILE)
@@ -32,9 +38,11 @@ set dbu   [$block getDbUnitsPerMicron]
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 
-# The extraction of the routed database; nets that the slow session
-# changed are estimated by the resizer
-read_spef $build_dir/route.spef
+# The extraction of the routed database serves both corners. Nets that
+# the main session changed are estimated by the resizer.
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/route.spef
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -81,7 +89,7 @@ global_route -start_incremental -allow_congestion
 # SRAM clock lead on the routed trees
 # ----------------------------------------------------------------------------
 
-if {$eco_corner eq "slow"} {
+if {$eco_corner ne "fast"} {
   # The clock tree stage sets the SRAM branch's lead on placement estimates.
   # On the first routed chip the register trees came out about 2 ns slower
   # than estimated, because their wires go around the macros, while the SRAM
@@ -143,12 +151,25 @@ if {$eco_corner eq "slow"} {
   puts "eco: $step_count delay cells ahead of the SRAM branch root"
 }
 
-# Slew, capacitance and fanout on the extracted wires, then setup, at the
-# slow corner. The test pins stay held: every mode holds scan_en and
-# test_mode constant, so no timing check sees a slew on their trees.
-if {$eco_corner eq "slow"} {
+# Slew, capacitance and fanout on the extracted wires, then setup. The
+# test pins stay held: every mode holds scan_en and test_mode constant, so
+# no timing check sees a slew on their trees.
+set result_clocks {clk_res clk_res_fwd}
+if {$eco_corner ne "fast"} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  set_false_path -hold -to [get_clocks $result_clocks]
+} else {
+  # The fast session sees no slow setup: its hold buffers on the SRAM
+  # write pins broke setup at the slow corner by 2.1 ns, so it repairs
+  # only hold into the result clocks
+  set other_clocks {}
+  foreach clock [all_clocks] {
+    if {[get_name $clock] ni $result_clocks} {
+      lappend other_clocks $clock
+    }
+  }
+  set_false_path -hold -to $other_clocks
 }
 
 # In shift mode the tester may change the APB inputs at the clock edge
