@@ -204,12 +204,15 @@ $(B)/final_timing_%.rpt: $(B)/final_timing.stamp
 	  $(call TIMED,final_timing_$*) $(BACKEND) flow/final_timing.tcl > $(LOGS)/final_timing_$*.log 2>&1 \
 	  || { tail -20 $(LOGS)/final_timing_$*.log; exit 1; }
 
+# Every corner is reported before a missed target fails the step
 $(B)/clock_report.txt: $(B)/clock_report.stamp
+	missed=0; \
 	for corner in slow typ fast; do \
 	  CORNER=$$corner STAGE=final $(call TIMED,clock_report_$$corner) $(BACKEND) flow/clock_report.tcl \
-	    > $(LOGS)/clock_report_$$corner.log 2>&1 || { tail -20 $(LOGS)/clock_report_$$corner.log; exit 1; }; \
-	done
-	cat $(B)/clock_slow.rpt $(B)/clock_typ.rpt $(B)/clock_fast.rpt > $@
+	    > $(LOGS)/clock_report_$$corner.log 2>&1 || { tail -3 $(LOGS)/clock_report_$$corner.log; missed=1; }; \
+	done; \
+	cat $(B)/clock_slow.rpt $(B)/clock_typ.rpt $(B)/clock_fast.rpt > $(B)/clock_report.tmp && \
+	[ $$missed -eq 0 ] && mv $(B)/clock_report.tmp $@
 
 # Stream, seal ring and fill, each in the top cell. Fill leaves out Activ
 # and GatPoly, whose step takes too long on a die of this size. The kit's
@@ -252,17 +255,17 @@ stitch-check: $(B)/stitch.odb
 # ----------------------------------------------------------------------------
 
 SIGNOFF_OUT    := build/signoff_full
-SIGNOFF_CHECKS := signoff-run scan-sim bist-sim hold-share utilization ir-map fourstate floorplan-check
+SIGNOFF_CHECKS := signoff-run scan-sim bist-sim hold-share utilization clock-report ir-map fourstate floorplan-check
 
-.PHONY: signoff signoff-run scan-sim hold-share utilization ir-map
+.PHONY: signoff signoff-run scan-sim hold-share utilization clock-report ir-map
 
 # Every check runs even after one fails, one at a time and in this order,
 # because ir-map reads the sign-off run's folder
-signoff: gds
+signoff: route gds
 	$(MAKE) -k -j1 $(SIGNOFF_CHECKS)
 
 signoff-run:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN).toml -D build=$(B) -j $(THREADS) --out $(SIGNOFF_OUT)
 
 scan-sim:
 	tests/scan/run_scan.sh $(B)/final.v $(B)/chains.json $(B)/scan_sim

@@ -179,10 +179,49 @@ foreach clock {clk_core clk_res clk_sns clk_apb} {
     puts $report [format "%-9s %-18s %6d %9.3f %9.3f %9.3f %9.3f %9.3f" \
       $clock $group [llength $values] $low $mean $high [expr {$high - $low}] \
       [tcl::mathfunc::max {*}[dict get $slews $key]]]
+    if {$group eq "all"} {
+      set figure($clock,insertion) $high
+      set figure($clock,skew) [expr {$high - $low}]
+    }
   }
 }
 puts $report ""
 puts $report [format "Worst clock pin slew %.3f ns at %s" $worst_slew $worst_slew_pin]
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+# Insertion and skew are judged at the slow corner and the clock pin slew
+# at the typical one, as the specification states them
+set misses {}
+if {$corner eq "slow"} {
+  foreach {clock insertion skew} $clock_targets {
+    if {![info exists figure($clock,insertion)]} {
+      lappend misses "$clock has no clock pins"
+      continue
+    }
+    foreach {kind limit} [list insertion $insertion skew $skew] {
+      if {$figure($clock,$kind) > $limit} {
+        lappend misses [format "%s %s %.3f ns over %.3f ns" $clock $kind $figure($clock,$kind) $limit]
+      }
+    }
+  }
+}
+if {$corner eq "typ" && $worst_slew > $clock_slew_limit} {
+  lappend misses [format "clock pin slew %.3f ns over %.3f ns at %s" $worst_slew $clock_slew_limit $worst_slew_pin]
+}
+puts $report ""
+if {[llength $misses]} {
+  foreach miss $misses {
+    puts $report "MISS  $miss"
+  }
+} else {
+  puts $report "Every clock target of this corner met"
+}
 close $report
 
 puts "clock report: $corner written"
+if {[llength $misses]} {
+  error "clock report: [llength $misses] targets missed at $corner: [join $misses {; }]"
+}

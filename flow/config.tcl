@@ -226,6 +226,16 @@ set macro_delay_limit        4
 set hold_margin              0.08
 set hold_buffer_limit        0.10
 
+# Targets per clock at the slow corner, from the specification: the
+# largest insertion and the skew over every register and SRAM clock pin
+set clock_targets {
+  clk_core  5.0  1.5
+  clk_res   7.0  0.3
+  clk_sns   2.0  0.3
+  clk_apb   4.0  0.6
+}
+set clock_slew_limit         0.150
+
 # Corners of the clock report, each read in a session of its own
 set report_corner_lib(slow) $corner_lib(slow)
 set report_corner_lib(fast) $corner_lib(fast)
