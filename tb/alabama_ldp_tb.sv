@@ -229,6 +229,8 @@ module alabama_ldp_tb;
   bit           record_gap;
   bit           record_capture;
   logic [63:0]  received_records [$];
+  int unsigned  idle_samples;
+  int unsigned  records_in_row;
 
   // Clock edges
   real          core_last_edge;
@@ -1889,8 +1891,9 @@ module alabama_ldp_tb;
 
   // A record caught by the core reset is dropped
   always @(negedge rst_n) begin
-    record_bytes = 0;
-    record_gap   = 1'b1;
+    record_bytes   = 0;
+    record_gap     = 1'b1;
+    records_in_row = 0;
   end
 
   always @(posedge clk_core) core_last_edge = $realtime;
@@ -1906,6 +1909,39 @@ module alabama_ldp_tb;
   end
 
   always @(negedge rst_n) res_edge_seen = 1'b0;
+
+  // A stopped res_clk would leave the result FIFO full and rec_ready low
+  always @(negedge clk_core) begin
+    if (checks_armed && res_edge_seen && rst_n === 1'b1 && test_mode === 1'b0 &&
+        $realtime - res_last_edge > 2.01 * core_period_ns) begin
+      bench::fail($sformatf("res_clk stopped at %t with the core running", res_last_edge));
+      res_edge_seen = 1'b0;
+    end
+  end
+
+  // A record offered to a full result FIFO is taken when the older of its two records has left,
+  // so it follows the younger one with a single start cycle between them. Three records in a
+  // row therefore mean that the peak picker waited on rec_ready, and a result that waits can be
+  // overwritten by the next histogram's. The result port load allows at most two in a row.
+  always @(posedge res_clk) begin
+    if (checks_armed && test_mode === 1'b0) begin
+      if (res_valid !== 1'b1) begin
+        if (idle_samples < 2) idle_samples++;
+      end
+      else begin
+        if (res_sof === 1'b1) begin
+          records_in_row = (idle_samples == 1 && records_in_row > 0) ? records_in_row + 1 : 1;
+          if (records_in_row == 3)
+            bench::fail("three records in a row on the result port: the peak picker waited on rec_ready");
+        end
+        idle_samples = 0;
+      end
+    end
+    else begin
+      idle_samples   = 2;
+      records_in_row = 0;
+    end
+  end
 
   // Records are not read in test mode, where res_data carries the scan outputs
   always @(posedge res_clk) begin
@@ -2010,6 +2046,8 @@ module alabama_ldp_tb;
     record_bytes         = 0;
     record_gap           = 1'b1;
     record_capture       = 1'b0;
+    idle_samples         = 2;
+    records_in_row       = 0;
     core_last_edge       = 0.0;
     res_last_edge        = 0.0;
     res_edge_seen        = 1'b0;
