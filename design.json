@@ -71,9 +71,9 @@
       "+test=workload",
       "+test=virus_events",
       "+test=virus_readout",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=reset_both",
+      "+test=reset_core +verilator+rand+reset+2",
+      "+test=reset_apb +verilator+rand+reset+2",
+      "+test=reset_both +verilator+rand+reset+2",
       "+test=mbist",
       "+test=review_wrap",
       "+test=review_peaks",

@@ -59,6 +59,7 @@ module alabama_ldp_tb;
   localparam real APB_INPUT_DELAY_NS  = 18.0;
   localparam real CORE_RESET_NS       = 200.0;
   localparam real APB_RESET_NS        = 120.0;
+  localparam real START_RELEASED_NS   = 120.0;
   localparam real INIT_LIMIT_NS       = 40000.0;
   localparam real READOUT_LIMIT_NS    = 600000.0;
   localparam int  APB_WAIT_LIMIT      = 400;
@@ -731,11 +732,6 @@ module alabama_ldp_tb;
     // ------------------------------------------------------------------------
 
     static task reset_chip();
-      // A falling edge is needed: from a random start a reset already low at
-      // time 0 never clears the flops on gated clocks in an RTL simulation
-      rst_n       = 1'b1;
-      apb_presetn = 1'b1;
-      #1;
       rst_n       = 1'b0;
       apb_presetn = 1'b0;
       #(CORE_RESET_NS + 100.0);
@@ -753,6 +749,54 @@ module alabama_ldp_tb;
       shadow_init();
       wait_for_phase(PHASE_IDLE, INIT_LIMIT_NS, "INIT after reset");
       check_clear_time("INIT after reset", core_release_time);
+    endtask
+
+    // Power-up of the reset runs, which start from a random state: both resets at their minimum
+    // length, and the reset of the run released last (together for reset_both)
+    static task power_up_resets(input int kind);
+      rst_n = 1'b0;
+      case (kind)
+        RESET_CORE: begin
+          apb_presetn = 1'b0;
+          #(APB_RESET_NS);
+          apb_presetn = 1'b1;
+          #(CORE_RESET_NS - APB_RESET_NS);
+          rst_n = 1'b1;
+          core_release_time = $realtime;
+        end
+        RESET_APB: begin
+          #(CORE_RESET_NS - APB_RESET_NS / 2.0);
+          apb_presetn = 1'b0;
+          #(APB_RESET_NS / 2.0);
+          rst_n = 1'b1;
+          core_release_time = $realtime;
+          #(APB_RESET_NS / 2.0);
+          apb_presetn = 1'b1;
+        end
+        default: begin
+          #(CORE_RESET_NS - APB_RESET_NS);
+          apb_presetn = 1'b0;
+          #(APB_RESET_NS);
+          rst_n             = 1'b1;
+          apb_presetn       = 1'b1;
+          core_release_time = $realtime;
+        end
+      endcase
+      #(4.0 * APB_PERIOD_NS);
+    endtask
+
+    // Every register and output pin must hold its reset value, whatever the start state was
+    static task bring_up_from_random_start(input int kind);
+      string what;
+      what = $sformatf("%s from a random start", test_name);
+      power_up_resets(kind);
+      shadow_init();
+      wait_for_phase(PHASE_IDLE, INIT_LIMIT_NS, what);
+      check_clear_time(what, core_release_time);
+      check_all_addresses(what);
+      if (irq !== 1'b0 || mbist_done !== 1'b0 || mbist_fail !== 1'b0 || res_valid !== 1'b0)
+        fail($sformatf("%s: irq %b, mbist_done %b, mbist_fail %b, res_valid %b after reset", what, irq, mbist_done,
+                       mbist_fail, res_valid));
     endtask
 
     static task frame_baseline();
@@ -1355,7 +1399,7 @@ module alabama_ldp_tb;
       int         iteration;
       logic [7:0] data;
 
-      bring_up();
+      bring_up_from_random_start(kind);
       start_traffic();
 
       // One offset in every clk_core cycle of a transfer and of the cycle after it
@@ -1979,9 +2023,10 @@ module alabama_ldp_tb;
   // Ports in reset
   // ==========================================================================
 
+  // Outputs are judged from the first reset on
   initial begin
     checks_armed = 1'b0;
-    #(CORE_RESET_NS / 2.0);
+    @(negedge rst_n);
     checks_armed = 1'b1;
   end
 
@@ -2062,8 +2107,10 @@ module alabama_ldp_tb;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     bench::note($sformatf("run %s, clk_core period %0.3f ns", test_name, core_period_ns));
 
-    // The resets start high and fall 1 ns later, so that every asynchronous reset sees an edge
-    #1;
+    // Both resets stay released until every synchronizer output is high, so that the first reset
+    // reaches each domain with a falling edge. From a random start an output may be low at time 0,
+    // and the flops on gated clocks would then never be cleared in an RTL simulation.
+    #(START_RELEASED_NS);
 
     case (test_name)
       "workload":      bench::run_workload();
