@@ -902,3 +902,7 @@ review_peaks    An empty gate, a saturated window, the allocation tie pattern an
 same_word       Same-word hits one, two and three cycles apart, alternating halves, in every bank
 apb_regs        Reset values, access types, RW1C, reserved addresses, MEM_CMD errors, counter latching, irq
 ==============  =====================================================================================================
+
+The three reset runs start every register and macro word from a random state and power up with both resets at their
+minimum lengths. Every run fails when three records leave the result port in a row. Any wait of the peak picker on
+``rec_ready`` leads to this, and the result port load allows at most two.
