@@ -44,16 +44,16 @@ The figures come from ``signoff run signoff/alabama_ldp.toml --only lock,design,
 =========================  ==========================  ==========================
 Figure                     Before                      After
 =========================  ==========================  ==========================
-Bench                      12 of 12 runs, 60 s         12 of 12 runs, 73 s
-Simulation of the runs     25.6 s                      27.0 s
+Bench                      12 of 12 runs, 60 s         12 of 12 runs, 58 s
+Simulation of the runs     25.6 s                      22.2 s
 Lines covered              98.3% (1,297 of 1,320)      99.2% (1,309 of 1,320)
 Branches covered           97.6% (564 of 578)          98.4% (569 of 578)
 Mutants, all modules       26 of 30 (bar 26)           26 of 30 (bar 26)
 Mutants, control logic     16 of 20 (bar 14)           16 of 20 (bar 14)
-Whole command              7 min 24 s                  7 min 14 s
+Whole command              7 min 24 s                  7 min 48 s
 =========================  ==========================  ==========================
 
-The after run shared the machine with other simulations, which accounts for most of the longer bench time. The same
+The mutants check took 467 s against 443 s before, most of it in the survivors, which run all twelve runs. The same
 eight mutants survive. Their reasons are given in section 6 of ``tests/cases/README.rst``, and none of them changes a
 port in functional operation with fault-free macros.
 
