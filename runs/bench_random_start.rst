@@ -53,7 +53,7 @@ Mutants, control logic     16 of 20 (bar 14)           16 of 20 (bar 14)
 Whole command              7 min 24 s                  7 min 48 s
 =========================  ==========================  ==========================
 
-The mutants check took 467 s against 443 s before, most of it in the survivors, which run all twelve runs. The same
+The mutants check took 467 s against 443 s before. The same
 eight mutants survive. Their reasons are given in section 6 of ``tests/cases/README.rst``, and none of them changes a
 port in functional operation with fault-free macros.
 
