@@ -31,6 +31,13 @@ hierarchy -check -top $design_name
 setattr -set keep 1 t:sg13g2_IOPad*
 setattr -set keep 1 t:$clock_gate_cell
 
+# Register arrays are mapped to one flop word per element before
+# memory_share can pack them into a single wide word, which would drop the
+# element index from the flop names (router_addr[1][7] as router_addr[0][16])
+yosys proc
+memory_collect
+memory_map
+
 # ----------------------------------------------------------------------------
 # Generic synthesis, hierarchy kept for the unit counts
 # ----------------------------------------------------------------------------
