@@ -38,10 +38,6 @@ yosys proc
 memory_collect
 memory_map
 
-# Flops that hold equal values are not merged, so that every register of
-# the RTL keeps a flop of its own name. The mark is dropped after mapping.
-setattr -set keep 1 t:\$*dff*
-
 # ----------------------------------------------------------------------------
 # Generic synthesis, hierarchy kept for the unit counts
 # ----------------------------------------------------------------------------
@@ -62,7 +58,6 @@ opt -purge
 
 dfflibmap -liberty $cell_lib {*}$dont_use_args
 opt
-setattr -unset keep t:sg13g2_df* t:sg13g2_sdf*
 
 setundef -zero
 
