@@ -38,6 +38,11 @@ yosys proc
 memory_collect
 memory_map
 
+# The top Gray bit of each event FIFO pointer equals the binary one. The
+# binary flops are marked so that the shared flop always takes the binary
+# name, which the crossing list expects.
+setattr -set keep 1 event_fifo*/w:*_binary %ci1 event_fifo*/t:\$*dff* %i
+
 # ----------------------------------------------------------------------------
 # Generic synthesis, hierarchy kept for the unit counts
 # ----------------------------------------------------------------------------
