@@ -31,6 +31,18 @@ hierarchy -check -top $design_name
 setattr -set keep 1 t:sg13g2_IOPad*
 setattr -set keep 1 t:$clock_gate_cell
 
+# Register arrays are mapped to one flop word per element before
+# memory_share can pack them into a single wide word, which would drop the
+# element index from the flop names (router_addr[1][7] as router_addr[0][16])
+yosys proc
+memory_collect
+memory_map
+
+# The top Gray bit of each event FIFO pointer equals the binary one. The
+# binary flops are marked so that the shared flop always takes the binary
+# name, which the crossing list expects.
+setattr -set keep 1 event_fifo*/w:*_binary %ci1 event_fifo*/t:\$*dff* %i
+
 # ----------------------------------------------------------------------------
 # Generic synthesis, hierarchy kept for the unit counts
 # ----------------------------------------------------------------------------
