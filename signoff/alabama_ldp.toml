@@ -5,11 +5,14 @@
 include = "signoff/alabama_ldp.limits.toml"
 design  = "design.json"
 
-# The worse of the two virus runs sets the power; -D virus=... measures the other
-# -D build=... points a run at another build folder
+# The worse of the two virus runs sets the power; -D virus=NAME -D window=NAME
+# measures the other, and -D virus=virus_readout -D window=init_clear the INIT
+# clear at the start of that run. -D build=... points a run at another build
+# folder.
 [vars]
-virus = "virus_events"
-build = "build/alabama_ldp"
+virus  = "virus_events"
+window = "virus_events"
+build  = "build/alabama_ldp"
 
 [files]
 synth = "$build/synth.v"
@@ -78,8 +81,8 @@ reason = "output pads drive the 10 pF board load, above their Liberty cap limit 
 [power]
 mode     = "func"
 workload = "test=$virus"
-from_ns  = "${virus}_start_ns"
-to_ns    = "${virus}_end_ns"
+from_ns  = "${window}_start_ns"
+to_ns    = "${window}_end_ns"
 
 # Feed points on the straps that join the core ring to the six VDD and six
 # VSS pads, where each strap lands on its pad rail. Every pad of the ring

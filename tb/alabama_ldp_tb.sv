@@ -1127,6 +1127,11 @@ module alabama_ldp_tb;
       reg_write(ADDR_IRQ_ENABLE, IRQ_FRAME_DONE);
       if (!load_run("virus_readout") || !load_frame("virus_readout", 0)) return;
       if (!case_run[1][0]) fail("virus_readout must start from the fill pattern");
+
+      // The INIT after the reset is the window of the clear's power figure. Its end is the
+      // nominal clear length, since the phase is only polled every 500 ns.
+      $display("FIGURE init_clear_start_ns %0d", longint'(core_release_time));
+      $display("FIGURE init_clear_end_ns %0d", longint'(core_release_time + CLEAR_CYCLES * core_period_ns));
       write_case_config();
       fill_banks("virus_readout fill");
       if (case_meta[6] != 0) write_case_map();
