@@ -37,7 +37,7 @@ if {$routed} {
     set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
   }
   set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
-  set_wire_rc -clock  -resistance [lindex $clock_wire_rc 0]  -capacitance [lindex $clock_wire_rc 1]
+  set_wire_rc -clock  -resistance [lindex $clock_tree_wire_rc 0]  -capacitance [lindex $clock_tree_wire_rc 1]
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }

@@ -206,8 +206,15 @@ set clock_buffers            {sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer        sg13g2_buf_16
 set clock_cluster_size       8
 set clock_cluster_diameter   60
-set clock_buffer_distance    200
-set clock_wire_limit         200
+set clock_buffer_distance    600
+set clock_wire_limit         600
+
+# Clock nets route on Metal4 and Metal5 only, and the tree is built for
+# their mean resistance and capacitance. On the stock layers the trees
+# came to 4.5 to 7.4 ns of insertion at the slow corner with a repeater
+# every 200 um; on these layers a buffer drives 600 um.
+set clock_route_layers       Metal4-Metal5
+set clock_tree_wire_rc       {6.577E-04 1.261E-04}
 
 # The SRAM clock pins run this far ahead of the bank registers at the slow
 # corner, through their own branch

@@ -11,6 +11,7 @@ source flow/views.tcl
 set sdc_file $::env(SDC_FILE)
 source flow/read_constraints.tcl
 set_wire_parasitics
+set_wire_rc -clock -resistance [lindex $clock_tree_wire_rc 0] -capacitance [lindex $clock_tree_wire_rc 1]
 set_timing_derate -early [expr {1.0 - $timing_derate}]
 set_timing_derate -late  [expr {1.0 + $timing_derate}]
 

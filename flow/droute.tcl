@@ -14,7 +14,7 @@ source flow/views.tcl
 # Detailed route
 # ----------------------------------------------------------------------------
 
-set_routing_layers -signal $route_layers -clock $route_layers
+set_routing_layers -signal $route_layers -clock $clock_route_layers
 
 detailed_route \
   -output_drc $build_dir/route_drc.rpt \

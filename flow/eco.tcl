@@ -81,7 +81,7 @@ foreach net [$block getNets] {
   }
 }
 
-set_routing_layers -signal $route_layers -clock $route_layers
+set_routing_layers -signal $route_layers -clock $clock_route_layers
 remove_fillers
 global_route -start_incremental -allow_congestion
 

@@ -11,7 +11,7 @@ set_thread_count $backend_thread_count
 read_db $build_dir/eco_fast.odb
 source flow/views.tcl
 
-set_routing_layers -signal $route_layers -clock $route_layers
+set_routing_layers -signal $route_layers -clock $clock_route_layers
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -144,7 +144,7 @@ report_worst_slack -min
 # Global route
 # ----------------------------------------------------------------------------
 
-set_routing_layers -signal $route_layers -clock $route_layers
+set_routing_layers -signal $route_layers -clock $clock_route_layers
 foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
