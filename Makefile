@@ -264,8 +264,11 @@ SIGNOFF_CHECKS := signoff-run scan-sim bist-sim hold-share utilization clock-rep
 signoff: route gds
 	$(MAKE) -k -j1 $(SIGNOFF_CHECKS)
 
+# The run writes its figures to runs/signoff.csv, which the record check reads
+SIGNOFF_FLAGS ?= --record
+
 signoff-run:
-	signoff run signoff/$(DESIGN).toml -D build=$(B) -j $(THREADS) --out $(SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN).toml -D build=$(B) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 scan-sim:
 	tests/scan/run_scan.sh $(B)/final.v $(B)/chains.json $(B)/scan_sim
