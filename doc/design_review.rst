@@ -11,7 +11,8 @@ Findings
 The architecture was reviewed before any design work by working concrete cases through it and recomputing its budgets,
 and the later changes to the architecture were reviewed in the same way. Every fault that could be shown with a failing
 case was fixed in the architecture. The table gives each finding with its severity, the fix and the testbench run
-(``+test=NAME``) or check that covers it. Rows 12 and 13 come from the second review.
+(``+test=NAME``) or check that covers it. Rows 12 and 13 come from the second review, and rows 15 to 19 from the
+first full sign-off.
 
 ===  ==========================================  ========  ========================================  ======================
 No.  Failing case                                Severity  Fix                                       Covered by
@@ -90,6 +91,26 @@ No.  Failing case                                Severity  Fix                  
      each pipeline is placed across a macro                strip shrinks to about 80 um.             .py), global route
      (524 nets cross one) and global routing                                                         overflow
      ends with 1,594 overflow.
+15   The gate map channel of 64 um carried       serious   The map channel is 82.6 um, from 15 um    closure_floorplan_h,
+     210 to 230 horizontal nets against about              back gaps and a smaller south strip, and  closure_rtl_k (global
+     235 tracks, and placement had put the                 the register file is held in the south    route overflow 302 to
+     register file there too. Most router                  strip beside the APB slave.               158)
+     markers and 241 trace shorts of the first
+     routed chip lay there.
+16   Rows ended on the macros' top and bottom    serious   Rows stop 1 um short of every macro edge  Floorplan check (row
+     edges, so their Metal1 rails ran 0.22 um              (row_halo), held by the floorplan check.  halo), sign-off DRC and
+     into each macro (M1.b 1,572, M1.e 780,                                                          LVS of closure_rtl_k
+     seven LVS contacts, NW.b at the corners).
+17   The seal ring's corner chamfers reach 44    serious   Pad ring 48 um from the die edge, die     Seal ring check of make
+     um in from the die edge, into the corner              3,020 x 2,700 um with the frozen core.    gds, sign-off LVS of
+     pad cells at 41 um (LVS shorts).                                                                closure_rtl_k
+18   One tie cell per tied pin gave 9,678 tie    minor     Ties are shared by up to eight pins       closure_floorplan_h
+     cells, a quarter of the instance count.               within 30 um (2,349 ties).                (place_repair log)
+19   Clock trees reached 4.5 to 7.4 ns of        serious   Clock nets route on Metal4 and Metal5     Clock report at the
+     insertion at the slow corner with 2.9 ns              with a buffer every 600 um (2.6 to 4.5    slow corner, make
+     of spread, routed around the macros on                ns at global route, 2.0 ns spread).       signoff; closure_rtl_k
+     the resistive lower layers with a                     The buffered trunk along the channels
+     repeater every 200 um.                                is not built.
 ===  ==========================================  ========  ========================================  ======================
 
 ===================
