@@ -205,12 +205,16 @@ print(f"fill_feol: {tiles} Activ and GatPoly tiles, "
 # The kit's metal fill keeps 1.5 to 2.0 um between squares on a fixed grid,
 # which leaves Metal2 and the routed parts of the core below the density
 # minimums. Its fill is taken out and the layer is refilled in three passes
-# (3.6 um squares at 1.4 um space, 1.6 um and 1.0 um squares at the filler
+# (3.6 um squares at 1.0 um space, 1.6 um and 1.0 um squares at the filler
 # space in what is left).
 metal_space = rule("MFil_c")
 filler_space = max(rule("MFil_b"), metal_space)
 trans_space = rule("MFil_d")
-metal_tiles = [(3.6, 1.4), (1.6, filler_space), (1.0, filler_space)]
+metal_tiles = [(3.6, 1.0), (1.6, filler_space), (1.0, filler_space)]
+
+# Metal2 is the layer short of its global minimum, so its large squares
+# stand 0.8 um apart
+metal2_tiles = [(3.6, 0.8)] + metal_tiles[1:]
 
 # Macros and pads (cells above 1000 um2) block each layer by its outline
 # there, which keeps their millions of shapes out of the work
@@ -254,33 +258,42 @@ def metal_obstruction(index):
     return pya.Region(iterator) + outlines
 
 
+# The kit's fill cells go in one pass, since each removal searches the top
+kit_cells = {cell_index for cell_index, wanted_cell in wanted.items()
+             if wanted_cell and cell_index not in seal_indexes and layout.cell(cell_index).dbbox().area() <= macro_area}
+kit_areas = {}
+for cell_index in kit_cells:
+    cell = layout.cell(cell_index)
+    filler_index = next(index for index in layout.layer_indexes() if not cell.bbox(index).empty())
+    kit_areas.setdefault(filler_index, 0)
+    kit_areas[filler_index] += sum(array.size() for array in top_instances[cell_index]) * cell.bbox().area()
+    del top_instances[cell_index]
+for instance in list(top.each_inst()):
+    if instance.cell_index in kit_cells:
+        instance.delete()
+
 trans = layer_region(layer_numbers["TRANS"]).sized(um(trans_space))
 no_metal_fill = layer_region(layer_numbers["NoMetFiller"])
 
 for number, gds_layer in metal_numbers.items():
     filler_index = layout.layer(gds_layer, 22)
-    kit_area = 0
-    for cell_index, instances in list(top_instances.items()):
-        cell = layout.cell(cell_index)
-        if cell.bbox(filler_index).empty() or cell.bbox() != cell.bbox(filler_index):
-            continue
-        kit_area += sum(array.size() for array in instances) * cell.bbox().area()
-        layout.delete_cell(cell_index)
-        del top_instances[cell_index]
-
+    kit_area = kit_areas.get(filler_index, 0)
     blocked = (metal_obstruction(layout.layer(gds_layer, 0)) + layer_region((gds_layer, 24))).sized(um(metal_space))
     blocked += pya.Region(top.begin_shapes_rec(filler_index)).sized(um(filler_space))
     area = frame - blocked - trans - no_metal_fill - layer_region((gds_layer, 23))
 
     placed = 0.0
-    for size, space in metal_tiles:
+    for size, space in (metal2_tiles if number == 2 else metal_tiles):
         tile = layout.create_cell(f"Met{number}_{size:.1f}_REFILL_CELL".replace(".", "p"))
         box = pya.DBox(0, 0, size, size)
         tile.shapes(filler_index).insert(box)
         pitch = um(size + space)
+        # A margin below the space would leave a mesh of slivers between the
+        # squares, which makes the next pass crawl
+        margin = um(max(filler_space, space))
         rest = pya.Region()
         top.fill_region(area, tile.cell_index(), box.to_itype(dbu), pya.Vector(pitch, 0), pya.Vector(0, pitch),
-                        pya.Point(0, 0), rest, pya.Vector(um(filler_space), um(filler_space)), None, pya.Box())
+                        pya.Point(0, 0), rest, pya.Vector(margin, margin), None, pya.Box())
         placed += sum(parent.inst().size() for parent in tile.each_parent_inst()) * box.area()
         area = rest
     print(f"fill_feol: Metal{number}:filler {kit_area * dbu * dbu / 1e6:.3f} mm2 from the kit, "
