@@ -258,13 +258,19 @@ def metal_obstruction(index):
     return pya.Region(iterator) + outlines
 
 
-# The kit's fill cells go in one pass, since each removal searches the top
-kit_cells = {cell_index for cell_index, wanted_cell in wanted.items()
-             if wanted_cell and cell_index not in seal_indexes and layout.cell(cell_index).dbbox().area() <= macro_area}
+# The kit's fill cells of Metal1 to Metal5 go in one pass, since each
+# removal searches the top cell. TopMetal fill stays.
+refilled = {layout.layer(gds_layer, 22) for gds_layer in metal_numbers.values()}
+kit_cells = set()
+for cell_index, wanted_cell in wanted.items():
+    cell = layout.cell(cell_index)
+    if wanted_cell and cell_index not in seal_indexes and cell.dbbox().area() <= macro_area:
+        if any(not cell.bbox(index).empty() for index in refilled):
+            kit_cells.add(cell_index)
 kit_areas = {}
 for cell_index in kit_cells:
     cell = layout.cell(cell_index)
-    filler_index = next(index for index in layout.layer_indexes() if not cell.bbox(index).empty())
+    filler_index = next(index for index in refilled if not cell.bbox(index).empty())
     kit_areas.setdefault(filler_index, 0)
     kit_areas[filler_index] += sum(array.size() for array in top_instances[cell_index]) * cell.bbox().area()
     del top_instances[cell_index]
