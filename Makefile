@@ -168,7 +168,7 @@ $(B)/clock_report.stamp: $(B)/final.odb FORCE
 	  "$(CONFIG):Kit views,Placement,Clock tree,Routing"
 
 $(B)/gds.stamp: $(B)/final.odb FORCE
-	@$(STAMP) $@ $< $(B)/final.def flow/gds.py flow/seal_check.py $(KIT_LEFS) $(KIT_GDS)
+	@$(STAMP) $@ $< $(B)/final.def flow/gds.py flow/seal_check.py flow/fill_feol.py $(KIT_LEFS) $(KIT_GDS)
 
 $(B)/cts.odb: $(B)/cts.stamp
 	$(call TIMED,cts) $(BACKEND) flow/cts.tcl > $(LOGS)/cts.log 2>&1 \
@@ -214,8 +214,9 @@ $(B)/clock_report.txt: $(B)/clock_report.stamp
 	cat $(B)/clock_slow.rpt $(B)/clock_typ.rpt $(B)/clock_fast.rpt > $(B)/clock_report.tmp && \
 	[ $$missed -eq 0 ] && mv $(B)/clock_report.tmp $@
 
-# Stream, seal ring and fill, each in the top cell. Fill leaves out Activ
-# and GatPoly, whose step takes too long on a die of this size. The kit's
+# Stream, seal ring and fill, each in the top cell. The kit's fill leaves
+# out Activ and GatPoly, whose step takes too long on a die of this size,
+# and fill_feol.py draws them and refills the metals to their densities. The kit's
 # seal ring script draws its width along y, so it gets the die's height as
 # its width, and seal_check.py holds the ring to the die.
 $(B)/final.gds: $(B)/gds.stamp
@@ -231,9 +232,12 @@ $(B)/final.gds: $(B)/gds.stamp
 	  || { tail -20 $(LOGS)/sealring.log; exit 1; }
 	klayout -b -r flow/seal_check.py -rd input=$(B)/gds/sealed.gds -rd def_file=$(B)/final.def \
 	  -rd cell=sealring > $(LOGS)/seal_check.log 2>&1 || { cat $(LOGS)/seal_check.log; exit 1; }
-	$(call TIMED,fill) $(call KIT_SCRIPT,filler.py) -rd output_file=$@ -rd no_activ \
+	$(call TIMED,fill) $(call KIT_SCRIPT,filler.py) -rd output_file=$(B)/gds/filled.gds -rd no_activ \
 	  $(B)/gds/sealed.gds > $(LOGS)/fill.log 2>&1 \
 	  || { tail -20 $(LOGS)/fill.log; exit 1; }
+	$(call TIMED,fill_feol) klayout -b -r flow/fill_feol.py -rd input=$(B)/gds/filled.gds -rd output=$@ \
+	  -rd rules=$(KIT_KLAYOUT)/tech/drc/rule_decks/sg13g2_tech_default.json -rd top_cell=$(DESIGN) \
+	  > $(LOGS)/fill_feol.log 2>&1 || { tail -20 $(LOGS)/fill_feol.log; exit 1; }
 
 runs/final_chip.png: $(B)/final.odb flow/final_picture.tcl
 	$(PICTURE) flow/final_picture.tcl > $(LOGS)/final_picture.log 2>&1 \
