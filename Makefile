@@ -216,9 +216,9 @@ $(B)/clock_report.txt: $(B)/clock_report.stamp
 
 # Stream, seal ring and fill, each in the top cell. The kit's fill leaves
 # out Activ and GatPoly, whose step takes too long on a die of this size,
-# and fill_feol.py draws them and refills the metals to their densities. The kit's
-# seal ring script draws its width along y, so it gets the die's height as
-# its width, and seal_check.py holds the ring to the die.
+# and fill_feol.py draws them and refills the metals to their densities.
+# The kit's seal ring script draws its width along y, so it gets the die's
+# height as its width, and seal_check.py holds the ring to the die.
 $(B)/final.gds: $(B)/gds.stamp
 	@mkdir -p $(B)/gds
 	$(call TIMED,gds) klayout -b -r flow/gds.py \
