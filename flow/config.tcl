@@ -283,11 +283,11 @@ set eco_route_passes         10
 # Diodes go in at global route with a wide margin, because each round after
 # detailed routing reroutes its nets and left about 500 more markers on the
 # first routed chip (48 antenna violations after six passes at a margin of
-# 10%). One round after detailed routing takes what is left.
+# 10%). What is left gets its diodes in the ECO's route (eco_route.tcl).
 set antenna_diode            sg13g2_antennanp
 set antenna_iterations       5
 set antenna_margin           30
-set antenna_rounds           1
+set antenna_rounds           0
 
 # Plain fill only, since decap cells next to signal wires can break M1.b
 set fill_cells               {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -12,6 +12,12 @@ read_db $build_dir/eco_fast.odb
 source flow/views.tcl
 
 set_routing_layers -signal $route_layers -clock $clock_route_layers
+
+# Diodes for the antenna misses left by the detailed route go in here, so
+# that one route serves them and the ECO's nets. A round of its own after
+# the detailed route took 12 more passes and raised the markers of run h
+# from 293 to about 550.
+repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin -allow_congestion
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
