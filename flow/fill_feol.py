@@ -277,6 +277,8 @@ for cell_index in kit_cells:
 for instance in list(top.each_inst()):
     if instance.cell_index in kit_cells:
         instance.delete()
+for cell_index in kit_cells:
+    layout.delete_cell(cell_index)
 
 trans = layer_region(layer_numbers["TRANS"]).sized(um(trans_space))
 no_metal_fill = layer_region(layer_numbers["NoMetFiller"])
@@ -305,5 +307,8 @@ for number, gds_layer in metal_numbers.items():
     print(f"fill_feol: Metal{number}:filler {kit_area * dbu * dbu / 1e6:.3f} mm2 from the kit, "
           f"{placed / 1e6:.3f} mm2 after the refill, {time.time() - start:.0f} s", flush=True)
 
+extra_tops = [cell.name for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]
+if extra_tops:
+    fail(f"cells left outside {top_cell}: {' '.join(extra_tops)}")
 layout.write(output)
 print(f"fill_feol: {output} written after {time.time() - start:.0f} s")
