@@ -187,14 +187,11 @@ $(B)/route.spef: $(B)/route.odb
 	STAGE=route $(call TIMED,extract_route) $(BACKEND) flow/extract.tcl > $(LOGS)/extract_route.log 2>&1 \
 	  || { tail -20 $(LOGS)/extract_route.log; exit 1; }
 
-# The ECO repairs both corners, then hold into the result clock at the fast
-# corner alone, and eco_route.tcl routes the changed nets and writes
-# final.odb, final.def and final.v
+# The ECO repairs the netlist in one session, and eco_route.tcl routes the
+# changed nets in the next and writes final.odb, final.def and final.v
 $(B)/final.odb: $(B)/eco.stamp
-	CORNER=main $(call TIMED,eco_main) $(BACKEND) flow/eco.tcl > $(LOGS)/eco_main.log 2>&1 \
+	$(call TIMED,eco_main) $(BACKEND) flow/eco.tcl > $(LOGS)/eco_main.log 2>&1 \
 	  || { tail -20 $(LOGS)/eco_main.log; exit 1; }
-	CORNER=fast $(call TIMED,eco_fast) $(BACKEND) flow/eco.tcl > $(LOGS)/eco_fast.log 2>&1 \
-	  || { tail -20 $(LOGS)/eco_fast.log; exit 1; }
 	$(call TIMED,eco_route) $(BACKEND) flow/eco_route.tcl > $(LOGS)/eco_route.log 2>&1 \
 	  || { tail -20 $(LOGS)/eco_route.log; exit 1; }
 

@@ -283,7 +283,9 @@ set eco_route_passes         10
 # Diodes go in at global route with a wide margin, because each round after
 # detailed routing reroutes its nets and left about 500 more markers on the
 # first routed chip (48 antenna violations after six passes at a margin of
-# 10%). What is left gets its diodes in the ECO's route (eco_route.tcl).
+# 10%). No round follows the detailed route: on run h one took 12 more
+# passes and raised the markers from 293 to about 550, and the diodes put
+# in ahead of the ECO's route on run k left a route that never converged.
 set antenna_diode            sg13g2_antennanp
 set antenna_iterations       5
 set antenna_margin           30

@@ -1,26 +1,20 @@
 # ============================================================================
-# eco.tcl: timing repair on the routed chip, one corner a session
+# eco.tcl: timing repair on the routed chip
 # ============================================================================
 
 source flow/config.tcl
 set build_dir  $::env(BUILD_DIR)
-set eco_corner $::env(CORNER)
 set_thread_count $backend_thread_count
 
-# The main session repairs both corners together. With both loaded, the
-# divided result clock takes the slow latency at the fast corner too, and
-# hold repair stopped on a miss of -2.44 ns that sign-off, one corner at a
-# time, does not see. Hold into that clock is left to the fast session,
-# which follows on the main session's database with the fast corner alone.
-# A fast session for every endpoint broke setup at the slow corner by
-# 3.7 ns (409 and 1,726 hold buffers on the first routed chip).
-if {$eco_corner eq "fast"} {
-  set corners fast
-  set eco_input eco_main
-} else {
-  set eco_input route
-}
-read_db $build_dir/$eco_input.odb
+# Both corners are repaired together. With both loaded, the divided result
+# clock takes the slow latency at the fast corner too, and hold repair
+# stopped on a miss of -2.44 ns that sign-off, one corner at a time, does
+# not see, so hold into the result clocks is left out. A session of the
+# fast corner alone for those endpoints repaired none of its 7 (-0.19 ns)
+# on run k, and its incremental global route left guides that the router
+# could not follow (140,000 markers after three passes); one over every
+# endpoint broke setup at the slow corner by 2.1 ns on run e.
+read_db $build_dir/route.odb
 source flow/views.tcl
 set sdc_file $::env(SDC_FILE)
 set ::clock_tree_built 1
@@ -38,8 +32,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 
-# The extraction of the routed database serves both corners. Nets that
-# the main session changed are estimated by the resizer.
+# The extraction of the routed database serves both corners
 foreach corner $corners {
   read_spef -corner $corner $build_dir/route.spef
 }
@@ -89,88 +82,72 @@ global_route -start_incremental -allow_congestion
 # SRAM clock lead on the routed trees
 # ----------------------------------------------------------------------------
 
-if {$eco_corner ne "fast"} {
-  # The clock tree stage sets the SRAM branch's lead on placement estimates.
-  # On the first routed chip the register trees came out about 2 ns slower
-  # than estimated, because their wires go around the macros, while the SRAM
-  # branch kept its length: the SRAM pins led the bank registers by about
-  # 2 ns instead of macro_clock_lead, and the bank write paths missed setup
-  # by 3 ns. Delay cells ahead of the branch root bring the lead back.
-  proc plain_name {object} {
-    return [string map {\\ {}} [$object getName]]
-  }
-
-  proc sta_pin {iterm} {
-    set name "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
-    return [get_pins [string map {[ \\[ ] \\]} $name]]
-  }
-
-  proc mean_arrival {iterms} {
-    set values [lmap iterm $iterms {get_property [sta_pin $iterm] arrival_max_rise}]
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-  }
-
-  set macro_pins {}
-  set bank_pins  {}
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master in $macro_masters} {
-      foreach term {A_CLK B_CLK} {
-        set iterm [$inst findITerm $term]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-          lappend macro_pins $iterm
-        }
-      }
-    } elseif {$master eq $scan_flop_cell && [string match {u_core/*_bank\[*\].u_hist_bank/*} [plain_name $inst]]} {
-      lappend bank_pins [$inst findITerm CLK]
-    }
-  }
-  set branch_root [$block findInst clk_macro_root]
-  if {[llength $macro_pins] == 0 || [llength $bank_pins] == 0 || $branch_root eq "NULL"} {
-    error "eco: SRAM clock pins, bank registers or the SRAM branch root not found"
-  }
-  set step_count 0
-  for {set step 0} {$step < $macro_delay_limit} {incr step} {
-    set lead [expr {[mean_arrival $bank_pins] - [mean_arrival $macro_pins]}]
-    puts [format "eco: SRAM clock lead %.3f ns against %.3f ns" $lead $macro_clock_lead]
-    if {$lead - $macro_clock_lead < $macro_delay_step / 2.0} {
-      break
-    }
-    set root_input [$branch_root findITerm A]
-    lassign [$branch_root getLocation] x y
-    insert_buffer -buffer_cell $macro_delay_cell \
-      -net [get_nets [string map {[ \\[ ] \\]} [plain_name [$root_input getNet]]]] \
-      -load_pins [sta_pin $root_input] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name clk_macro_delay_$step -net_name clk_macro_delay_net_$step
-    # insert_buffer appends a number to the names it is given, so the new
-    # net is found through the root's input
-    [$root_input getNet] setSigType CLOCK
-    incr step_count
-  }
-  puts "eco: $step_count delay cells ahead of the SRAM branch root"
+# The clock tree stage sets the SRAM branch's lead on placement estimates.
+# On the first routed chip the register trees came out about 2 ns slower
+# than estimated, because their wires go around the macros, while the SRAM
+# branch kept its length: the SRAM pins led the bank registers by about
+# 2 ns instead of macro_clock_lead, and the bank write paths missed setup
+# by 3 ns. Delay cells ahead of the branch root bring the lead back.
+proc plain_name {object} {
+  return [string map {\\ {}} [$object getName]]
 }
+
+proc sta_pin {iterm} {
+  set name "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+  return [get_pins [string map {[ \\[ ] \\]} $name]]
+}
+
+proc mean_arrival {iterms} {
+  set values [lmap iterm $iterms {get_property [sta_pin $iterm] arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set macro_pins {}
+set bank_pins  {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in $macro_masters} {
+    foreach term {A_CLK B_CLK} {
+      set iterm [$inst findITerm $term]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend macro_pins $iterm
+      }
+    }
+  } elseif {$master eq $scan_flop_cell && [string match {u_core/*_bank\[*\].u_hist_bank/*} [plain_name $inst]]} {
+    lappend bank_pins [$inst findITerm CLK]
+  }
+}
+set branch_root [$block findInst clk_macro_root]
+if {[llength $macro_pins] == 0 || [llength $bank_pins] == 0 || $branch_root eq "NULL"} {
+  error "eco: SRAM clock pins, bank registers or the SRAM branch root not found"
+}
+set step_count 0
+for {set step 0} {$step < $macro_delay_limit} {incr step} {
+  set lead [expr {[mean_arrival $bank_pins] - [mean_arrival $macro_pins]}]
+  puts [format "eco: SRAM clock lead %.3f ns against %.3f ns" $lead $macro_clock_lead]
+  if {$lead - $macro_clock_lead < $macro_delay_step / 2.0} {
+    break
+  }
+  set root_input [$branch_root findITerm A]
+  lassign [$branch_root getLocation] x y
+  insert_buffer -buffer_cell $macro_delay_cell \
+    -net [get_nets [string map {[ \\[ ] \\]} [plain_name [$root_input getNet]]]] \
+    -load_pins [sta_pin $root_input] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clk_macro_delay_$step -net_name clk_macro_delay_net_$step
+  # insert_buffer appends a number to the names it is given, so the new
+  # net is found through the root's input
+  [$root_input getNet] setSigType CLOCK
+  incr step_count
+}
+puts "eco: $step_count delay cells ahead of the SRAM branch root"
 
 # Slew, capacitance and fanout on the extracted wires, then setup. The
 # test pins stay held: every mode holds scan_en and test_mode constant, so
 # no timing check sees a slew on their trees.
-set result_clocks {clk_res clk_res_fwd}
-if {$eco_corner ne "fast"} {
-  repair_design
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  set_false_path -hold -to [get_clocks $result_clocks]
-} else {
-  # The fast session sees no slow setup: its hold buffers on the SRAM
-  # write pins broke setup at the slow corner by 2.1 ns, so it repairs
-  # only hold into the result clocks
-  set other_clocks {}
-  foreach clock [all_clocks] {
-    if {[get_name $clock] ni $result_clocks} {
-      lappend other_clocks $clock
-    }
-  }
-  set_false_path -hold -to $other_clocks
-}
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+set_false_path -hold -to [get_clocks {clk_res clk_res_fwd}]
 
 # In shift mode the tester may change the APB inputs at the clock edge
 # (a minimum input delay of 0, against 2 ns in function), and the APB
@@ -220,4 +197,4 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion
 report_worst_slack -max
 report_worst_slack -min
-write_db $build_dir/eco_$eco_corner.odb
+write_db $build_dir/eco_main.odb

@@ -7,17 +7,12 @@ set build_dir $::env(BUILD_DIR)
 set_thread_count $backend_thread_count
 
 # Nets that kept their wires stay as they are; the others have their
-# global routes from the ECO sessions as guides
-read_db $build_dir/eco_fast.odb
+# global routes from the ECO session as guides
+read_db $build_dir/eco_main.odb
 source flow/views.tcl
 
 set_routing_layers -signal $route_layers -clock $clock_route_layers
 
-# Diodes for the antenna misses left by the detailed route go in here, so
-# that one route serves them and the ECO's nets. A round of its own after
-# the detailed route took 12 more passes and raised the markers of run h
-# from 293 to about 550.
-repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin -allow_congestion
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
