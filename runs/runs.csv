@@ -29,3 +29,5 @@ eco_routed_c,2026-12-24,ff4ef6e,ECO on route_bank_regions_e (9542 nets rerouted;
 eco_routed_d,2026-12-24,ff4ef6e,ECO on route_bank_regions_e (4357 nets rerouted; stopped after router pass 10),-0.006,-,-2.440,-,361,-
 route_clock_scan_f,2026-12-24,032979b,global route (clock fanout split; no clock detours; stopped in router pass 0),-1.630,-,-6.870,298,-,-
 route_clock_scan_g,2026-12-24,032979b,detailed route (sensor and result chain ends; running at pass 10),-1.520,-4.93,-6.730,302,415,-
+closure_floorplan_h,2026-12-24,d98f21f,detailed route (die 3020 x 2700; row halo; map channel 82.6 um; shared ties; 12 passes then an antenna round),-0.440,-2.80,-,220,293,-
+closure_rtl_k,2026-12-25,dde3bd7,detailed route (names kept through synthesis; clock on Metal4 and Metal5; 12 passes),-0.260,-0.49,-,158,184,-
