@@ -39,7 +39,7 @@ stitch:    $(B)/stitch.odb
 
 cts:          $(B)/cts.odb
 groute:       $(B)/groute.odb
-route:        $(B)/final.odb $(FINAL_TIMING)
+route:        $(B)/final.odb
 gds:          $(B)/final.gds runs/final_chip.png
 clock-report: $(B)/clock_report.txt
 
@@ -131,6 +131,9 @@ $(B)/placed.png: $(B)/picture.stamp
 BACKEND      := openroad -exit -no_init -threads 8
 MODES        := func mbist shift
 FINAL_TIMING := $(foreach mode,$(MODES),$(foreach corner,slow fast,$(B)/final_timing_$(mode)_$(corner).rpt))
+
+# The routed reports are named here, below the stage targets that list them
+route: $(FINAL_TIMING)
 KIT          := $(PDK_ROOT)/ihp-sg13g2
 KIT_KLAYOUT  := $(KIT)/libs.tech/klayout
 KIT_LEFS     := $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
