@@ -456,6 +456,28 @@ Clock gates are sg13g2_slgcp_1 cells (wrapper ``clock_gate``) with the test enab
 each group of eight lanes, one for each bank, one for the peak picker and allocator, one for the core side of the result
 port and one for the BIST controller.
 
+Clock distribution
+------------------
+
+Each clock pad feeds a buffered tree whose nets route on Metal4 and Metal5 only, with a buffer every 600 um at most
+and leaf clusters of at most eight sinks (the Liberty fanout limit). The macros block Metal1 to Metal4, so a tree can
+cross the macro field on Metal5 alone, and on the lower layers the trees reached 7.4 ns of insertion with a repeater
+every 200 um. The SRAM clock pins have a branch of their own that leads the bank registers by about 0.6 ns at the
+slow corner (`Margins`_). The targets below hold at the slow corner on the final layout, over every register and SRAM
+clock pin of the clock, and the clock pin slew stays at or under 150 ps at the typical corner.
+
+==========  ================  ==========
+Clock       Insertion (ns)    Skew (ns)
+==========  ================  ==========
+clk_core    5.0 at most       1.5
+clk_res     7.0 at most       0.3
+clk_sns     2.0 at most       0.3
+clk_apb     4.0 at most       0.6
+==========  ================  ==========
+
+The skew of clk_core covers the gated groups of the banks, lanes and peak picker, and its 1.5 ns leaves the hold
+repair within its allowance. clk_res is the divided clock and includes the divider's clock-to-output.
+
 Modes
 -----
 
