@@ -87,40 +87,39 @@ to_ns    = "${window}_end_ns"
 # Feed points on the straps that join the core ring to the six VDD and six
 # VSS pads, where each strap lands on its pad rail. Every pad of the ring
 # carries both core rails and has straps, so a grid fed at all of them would
-# hide the drop. pdngen gives the two west VDD pads and the two west VSS pads
-# no strap of their own net, so their points sit on the nearest strap of that
-# net in the west row, 14 to 54 um along the pad rail from the pad.
+# hide the drop. The table is printed by flow/power_sources.py from the
+# routed database.
 [power.sources]
 VDD = [
-  ["TopMetal2",  190.00,  405.00],   # u_pad_w_vdd_0
-  ["TopMetal2",  190.00, 2245.99],   # u_pad_w_vdd_1
-  ["TopMetal2",  299.00, 2500.00],   # u_pad_n_vdd_0
-  ["TopMetal2",  828.00, 2500.00],   # u_pad_n_vdd_1
-  ["TopMetal2", 1357.00, 2500.00],   # u_pad_n_vdd_2
-  ["TopMetal2", 1886.00, 2500.00],   # u_pad_n_vdd_3
+  ["TopMetal2",   313.00,  2492.00],   # u_pad_n_vdd_0
+  ["TopMetal2",   838.00,  2492.00],   # u_pad_n_vdd_1
+  ["TopMetal2",  1363.00,  2492.00],   # u_pad_n_vdd_2
+  ["TopMetal2",  1888.00,  2492.00],   # u_pad_n_vdd_3
+  ["TopMetal2",   208.00,   410.00],   # u_pad_w_vdd_0
+  ["TopMetal2",   208.00,  2254.33],   # u_pad_w_vdd_1
 ]
 VSS = [
-  ["TopMetal2",  210.00,  334.00],   # u_pad_w_vss_0
-  ["TopMetal2",  210.00, 2336.00],   # u_pad_w_vss_1
-  ["TopMetal1",  462.00, 2480.00],   # u_pad_n_vss_0
-  ["TopMetal1",  991.00, 2480.00],   # u_pad_n_vss_1
-  ["TopMetal1", 1520.00, 2480.00],   # u_pad_n_vss_2
-  ["TopMetal1", 2049.00, 2480.00],   # u_pad_n_vss_3
+  ["TopMetal1",   475.00,  2482.00],   # u_pad_n_vss_0
+  ["TopMetal1",  1000.00,  2482.00],   # u_pad_n_vss_1
+  ["TopMetal1",  1525.00,  2482.00],   # u_pad_n_vss_2
+  ["TopMetal1",  2050.00,  2482.00],   # u_pad_n_vss_3
+  ["TopMetal2",   218.00,   339.00],   # u_pad_w_vss_0
+  ["TopMetal2",   218.00,  2341.50],   # u_pad_w_vss_1
 ]
 # The pad ring's I/O supply, fed where each I/O supply pad's pin meets its
 # bond pad at the outer edge of the cell; the pads draw no current that the
 # analysis counts
 IOVDD = [
-  ["TopMetal2",  345.00,   42.50],   # u_pad_s_iovdd_0
-  ["TopMetal2", 2967.50,  515.00],   # u_pad_e_iovdd_0
-  ["TopMetal2", 2562.00, 2647.50],   # u_pad_n_iovdd_0
-  ["TopMetal2",   42.50,  506.00],   # u_pad_w_iovdd_0
+  ["TopMetal2",  2970.50,   525.00],   # u_pad_e_iovdd_0
+  ["TopMetal2",  2559.00,  2650.50],   # u_pad_n_iovdd_0
+  ["TopMetal2",   350.00,    49.50],   # u_pad_s_iovdd_0
+  ["TopMetal2",    49.50,   511.00],   # u_pad_w_iovdd_0
 ]
 IOVSS = [
-  ["TopMetal2",  264.00,   42.50],   # u_pad_s_iovss_0
-  ["TopMetal2", 2967.50,  348.00],   # u_pad_e_iovss_0
-  ["TopMetal2", 2695.00, 2647.50],   # u_pad_n_iovss_0
-  ["TopMetal2",   42.50,  425.00],   # u_pad_w_iovss_0
+  ["TopMetal2",  2970.50,   359.00],   # u_pad_e_iovss_0
+  ["TopMetal2",  2691.00,  2650.50],   # u_pad_n_iovss_0
+  ["TopMetal2",   269.00,    49.50],   # u_pad_s_iovss_0
+  ["TopMetal2",    49.50,   430.00],   # u_pad_w_iovss_0
 ]
 
 # ----------------------------------------------------------------------------
