@@ -31,3 +31,4 @@ route_clock_scan_f,2026-12-24,032979b,global route (clock fanout split; no clock
 route_clock_scan_g,2026-12-24,032979b,detailed route (sensor and result chain ends; running at pass 10),-1.520,-4.93,-6.730,302,415,-
 closure_floorplan_h,2026-12-24,d98f21f,detailed route (die 3020 x 2700; row halo; map channel 82.6 um; shared ties; 12 passes then an antenna round),-0.440,-2.80,-,220,293,-
 closure_rtl_k,2026-12-25,dde3bd7,detailed route (names kept through synthesis; clock on Metal4 and Metal5; 12 passes),-0.260,-0.49,-,158,184,-
+closure_rtl_k_eco,2026-12-25,2d35103,final (ECO in one two-corner session and its route; sign-off figures of signoff_k_final),-1.601,-52.08,-0.201,158,165,962327

@@ -8,38 +8,41 @@ histogram with the transmitted code, picks and interpolates the peaks, sends dep
 
 ![Routed chip](runs/final_chip.png)
 
-The picture is the first routed layout, run route_bank_regions_e (flow of commit ff4ef6e): six router passes and two
-antenna rounds, 1,587 router markers left, no ECO. Its GDS went through the first full sign-off, run signoff_full_b
-(runs/signoff_full.rst, recorded in runs/signoff.csv).
+The picture is the final database of run closure_rtl_k (flow of commit dde3bd7 to the route, ECO of commit 2d35103):
+the floorplan for closure (die 3,020 x 2,700 um), 12 router passes, the ECO and its route, 165 router markers left.
+Its run record is runs/closure_floorplan.rst.
 
 ## Targets and results
 
 The chip is **not signed off**. The table gives each target of the specification with the latest measured figure and
-the run that made it. Sign-off figures are from run signoff_full_b on the database of route_bank_regions_e (flow of
-ff4ef6e, sign-off configuration of this commit).
+the run that made it. No full sign-off run has been made on the final database of closure_rtl_k: its timing,
+electrical, antenna and logic checks come from signoff_k_final (an --only run on the final database), and its DRC,
+LVS, routing, power, gate-level and test checks from signoff_k_route (a full run on the routed database before the
+ECO, with its GDS). Both ran with the sign-off configuration of this commit except the supply feed points.
 
-| Target | Bar | Measured | Run (commit) |
+| Target | Bar | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, OCV 5%, func and mbist | WNS >= 0 | -3.06 ns, 185 endpoints (no ECO) | signoff_full_b (ff4ef6e) |
-| Hold, every mode and corner | >= 0 | -1.62 ns slow, -0.69 ns fast in func; -6.76 ns in shift at the chain heads | signoff_full_b (ff4ef6e) |
-| Placed timing for the trial netlist | WNS >= -0.43 ns | met (worst +0.02 ns) | route_bank_regions_c (ae07d7a) |
-| Flyback readout | <= 30,000 cycles | 28,812 cycles | signoff_full_b bench (4fd9946 RTL) |
-| Lost events at full link rate | 0 | 0 | signoff_full_b bench (4fd9946 RTL) |
-| Static IR drop per rail at the virus power | <= 1.6% | VDD 0.48%, VSS 0.26% at virus_events (82.3 mW), the worse virus | signoff_events on signoff_full_b's GDS |
-| Hold buffers | < 10% of cell area | 4.33% on the routed database | route_bank_regions_e (ff4ef6e) |
-| Core utilization | 53% at the floorplan | 53.0% floorplan, 58.0% placed, 60.8% routed | route_bank_regions_e (ff4ef6e) |
-| Instances | about 31,000 | 38,625 at synthesis (9,670 tie cells); 60,024 placed cells routed | lanes (9ae35bd), signoff_full_b |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | mutants (54f3800) |
-| Coverage | 90% lines and branches | 98.3% lines, 97.6% branches | mutants (54f3800) |
-| Routing markers, antennas | none | 523 in sign-off's router check, 0 antenna violations | signoff_full_b (ff4ef6e) |
-| DRC | clean | density (Activ 31.2%, GatPoly 12.1%, Metal2 31.1%), M1.b 1,572, M1.e 780, TopVia2 2,090, others | signoff_full_b (ff4ef6e) |
-| LVS | clean | 9 shorts, seal ring corners over the corner pads, 7 contacts at SRAM edges (row rails, as M1.b) | signoff_full_b (ff4ef6e) |
-| Scan shift, memory BIST on the final netlist | pass | SCAN PASS (1,033 cycles), BIST PASS (30,758 cycles) | route_bank_regions_e (ff4ef6e) |
+| Setup, slow corner, OCV 5%, func and mbist | WNS >= 0 | -1.60 ns, 81 endpoints (gate map to register file) | signoff_k_final |
+| Hold, every mode and corner | >= 0 | -0.20 ns slow, -0.10 ns fast at SRAM pins; shift -0.20 ns; output hold -0.18 ns fast | signoff_k_final |
+| Shift-mode port-register skew | <= 1.2 ns | met | signoff_k_final |
+| Clock pin slew, typical corner | <= 150 ps | 512 ps on 20 pins | signoff_k_final |
+| Flyback readout | <= 30,000 cycles | 28,812 cycles | signoff_k_route bench |
+| Lost events at full link rate | 0 | 0 | signoff_k_route bench |
+| Static IR drop per rail at the virus power | <= 1.6% | not measured on the new grid yet (feed points of the old die) | signoff_k_route |
+| Hold buffers | < 10% of cell area | 3.92% | closure_rtl_k final (flow/hold_share.py) |
+| Core utilization | 53% at the floorplan | 53.0% floorplan, 56.8% placed, 59.3% final | closure_rtl_k (flow/utilization.py) |
+| Instances | about 31,000 | 38,601 at synthesis (38,496 standard cells without buffers and ties, 13 macros, 92 pads); 2,349 shared ties after placement | closure_rtl_k |
+| Die | at most 8,211,300 um2 | 3,020 x 2,700 um = 8,154,000 um2 | closure_rtl_k |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | signoff_k_route |
+| Coverage | 90% lines and branches | 99.2% lines, 98.4% branches | CI bench run |
+| Routing markers, antennas | none | 165 router markers after the ECO; 104 shorts in sign-off's trace before it; 112 antenna nets | closure_rtl_k, signoff_k_route, signoff_k_final |
+| DRC | clean | M2.b 11, M4.b 2, M4.e 1, TM1.b 6; every density rule met | signoff_k_route |
+| RTL against the final netlist | pass | pass (7,876 of 7,880 points proved, 4 on random runs) | signoff_k_route, so_k_rtl |
+| LVS | clean | 5 shorts, all router shorts | signoff_k_route |
+| Scan shift, memory BIST on the final netlist | pass | SCAN PASS (1,033 cycles), BIST PASS (all 13 macros, 30,758 cycles) | closure_rtl_k final |
 
-![IR drop, VDD, virus_events](runs/ir_map.png)
-
-Core rectangle (fixed at the RTL freeze): 2,346.72 um x 2,026.08 um, lower left at (331.68, 332.64) um. Die: 3,010 um x
-2,690 um.
+Core rectangle (fixed at the RTL freeze): 2,346.72 um x 2,026.08 um, lower left at (336.48, 336.42) um. Die:
+3,020 um x 2,700 um.
 
 ## Test command
 
@@ -66,8 +69,9 @@ the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make stitch` | eight scan chains, `stitch.odb`, `chains.rpt` |
 | `make cts` | clock trees with the early SRAM branch, hold repair |
 | `make groute` | macro detours, global route, setup repair on the routes, antenna diodes, fill |
-| `make route` | detailed route (`route.odb`), ECO on the extracted routes (`final.odb`), routed timing reports |
-| `make gds`, `make signoff` | GDS with seal ring (held to the die by `flow/seal_check.py`) and fill; the sign-off run and the project's own scripts |
+| `make route` | detailed route (`route.odb`), ECO on the extracted routes and its route (`final.odb`), routed timing reports |
+| `make gds`, `make signoff` | GDS with seal ring (held to the die by `flow/seal_check.py`), the kit's metal fill and own Activ, GatPoly and metal fill (`flow/fill_feol.py`); the sign-off run (recorded in runs/signoff.csv) and the project's own scripts, clock targets included |
+| `make views`, `make pads` | hand-off views of the final database in `build/alabama_ldp/views`; the pad list doc/pads.rst |
 | `make floorplan-check`, `make stitch-check` | floorplan, pin-side, macro and chain targets |
 | `make fourstate`, `make scan-sim`, `make bist-sim` | four-state reset simulation, scan shift, memory BIST on a netlist |
 | `make model` | Murphi models of the bank pipeline and the phase handoff (outside CI) |
@@ -84,28 +88,33 @@ RTL freeze: the RTL of commit 4fd9946 (rtl/ unchanged since) is frozen, with the
 changes need a reason from a report, a review or a failing test.
 
 Closed: specification and interface (doc/), reference model and cases, protocol models, the whole RTL at full size,
-the testbench with twelve runs, constraints by mode, the flow through placement, scan stitching, clock trees, global
-and detailed routing (runs/route_bank_regions.rst), coverage and mutants in CI, GDS with seal ring and fill, the
-first full sign-off run on a routed GDS (runs/signoff_full.rst, recorded in runs/signoff.csv), both power viruses and
-the IR map, and the scan and BIST simulations of the routed netlist.
+the testbench with twelve runs (reset runs from a random start, a check on records that wait on rec_ready), constraints
+by mode, the whole flow to GDS with the ECO as a scripted stage, scan stitching, coverage and mutants in CI, the
+hand-off views (`make views`, doc/pads.rst, doc/integration.rst), and these classes of the first full sign-off:
+the rtl check (flip-flop names kept through synthesis), the seal ring clear of the corner pads (die 3,020 x 2,700 um),
+the Metal1 and N-well spacing along the macro edges (rows stop 1 um short of every macro), the TopVia2 arrays of the
+grid, every density rule (own Activ, GatPoly and metal fill), the shift-mode hold at the chain heads and the
+port-register skew (clock trees on Metal4 and Metal5, chains from the sensor domain).
 
 Open (each stands in signoff/pending with its figure):
 
-- Run route_clock_scan_g (runs/route_clock_scan.rst) holds this session's flow changes (clock fanout split, no
-  detours on clock nets, slew repair on the global routes, chains from the sensor domain to the result domain). It
-  was in router pass 12 (403 markers) when these figures were written; its ECO, GDS and sign-off are not run.
-- The ECO stage (flow/eco.tcl) has run through ten router passes on route_bank_regions_e (1,587 to 361 markers,
-  setup -2.28 to -0.006 ns on the extraction; runs/eco_routed.rst) but no ECO has written a final database, so the
-  sign-off timing, slew and capacitance figures are those of the routed database without it.
-- Router markers and shorts, most at the gate map and its 64 um channel and at the east fine channel.
-- DRC: Activ and GatPoly fill (the kit's fill step for them is left out), Metal2 density, TopVia2 arrays of the grid, NWell spacing at macro corners, Metal1 spacing along macro edges.
-- LVS: the seal ring's corner chamfers reach 44 um into the corner pads, which start at 41 um; seal_offset needs
-  about 48 um, which moves the pad ring and grows the die to about 3,030 x 2,710 um in the next floorplan run.
-- rtl: 4,661 registers' next states differ from the RTL, with 96 RTL registers left without a partner by synthesis;
-  equiv and gatesim pass on the same netlist.
-- Shift mode: hold at the chain heads and the port-register skew (both addressed by the chain ends of run g, not
-  yet measured there).
-- About 38,600 instances against the planned 31,000: 9,670 tie cells, one for each tied pin, are counted.
+- No full sign-off run on the final database: the timing classes come from an --only run on it, and DRC, LVS,
+  routing and the bench from the routed database before the ECO. `make signoff` on a clean checkout has not been run
+  in one piece.
+- Setup -1.60 ns from the gate map to the register file, which the south-strip region put 2 mm apart; hold -0.20 ns
+  at SRAM pins; slew and capacitance on the ECO's hold buffers (no electrical repair follows the hold repair).
+- Clock pin slew 512 ps at the typical corner on 20 leaves of 600 um wires (repair_clock_nets -max_wire_length 600).
+- Router shorts at the pin edges of the bank macros and the gate map (global route overflow 158), 112 antenna nets
+  (no diode round after the detailed route), TopMetal1 spacing at six pad straps on the south side.
+- IR drop on the new grid: the feed points had to be generated anew (flow/power_sources.py); the run that measures
+  them, and the IR maps before and after hot-spot fixes, follow.
+- The buffered clock trunk along the channels and the column gap has not been built; the trees route on Metal4 and
+  Metal5 instead.
+- The project's clock report (flow/clock_report.tcl) reads 1.2 to 2.0 ns of clk_core insertion at the slow corner
+  and no SRAM clock pins behind the ECO's delay cells, and it finds no slew over 150 ps where sign-off finds 20 pins;
+  its walk of the trees and its extraction disagree with sign-off and are not yet trusted.
+- About 38,600 instances against the planned 31,000, with LANES at the floor of 26 (specification, Readout time and
+  lanes).
 
 ## Repository
 
