@@ -113,3 +113,48 @@ Global route overflow                220                  233
 
 Run k takes these settings. A buffered trunk along the channels and the
 column gap, as the closure issue plans it, has not been built.
+
+Detailed route, ECO and sign-off of run k
+-----------------------------------------
+
+Run h was stopped in its antenna round after its 12 passes (293 markers,
+then 547 to 554 in the round) once run k had overtaken it. Run k's router
+went from 31,988 markers to 184 in 12 passes, against 293 for run h and 415
+for run g at its pass 10. Its antenna round was stopped as well, and the
+ECO took the routed database as it stood.
+
+The ECO repaired both corners in one session (setup -0.77 to +0.01 ns and
+hold -5.68 to +0.08 ns on its own estimates, 1,349 hold buffers and two
+delay cells ahead of the SRAM branch). Two versions of its route failed
+and are not in the flow: a fast-corner session for the result clocks
+repaired none of its 7 endpoints (-0.19 ns), and after it and a diode pass
+the router stood at 142,838, 140,834 and 140,861 markers in its first three
+passes. From the main session's database the route went from 8,249 to 165
+markers in 10 passes.
+
+Sign-off of the final database (signoff_k_final, an --only run) and of the
+routed database before the ECO with its GDS (signoff_k_route, a full run):
+
+==========================================  =======================  =======================
+Figure                                      signoff_full_b (old)     run k
+==========================================  =======================  =======================
+Setup WNS, slow corner                      -3.06 ns                 -1.60 ns (81 endpoints)
+Hold WNS, func slow / fast                  -1.62 / -0.69 ns         -0.20 / -0.10 ns
+Hold WNS, shift                             -6.76 ns                 -0.20 ns
+Slew / capacitance misses, slow corner      524 / 31                 226 / 21
+Clock pin slew, typical                     153 ps                   512 ps (20 pins)
+Shorts in sign-off's trace                  241                      104 (before the ECO)
+DRC markers (without density)               about 4,500              20
+Density rules                               Activ, GatPoly, Metal2   all met
+LVS                                         9 shorts, seal ring,     5 shorts
+                                            7 SRAM-edge contacts
+rtl check                                   4,661 registers differ   pass
+Antenna nets                                0                        112
+==========================================  =======================  =======================
+
+The setup miss runs from the gate map's mem_ack to the register file's
+mem_data, which the south-strip region put 2 mm apart; the clock pin slew
+comes from leaves on the 600 um wires that repair_clock_nets now allows;
+the slew and capacitance misses sit on the ECO's hold buffers, which no
+electrical repair follows. These are the next fixes, together with a
+diode pass that does not disturb the route.
