@@ -28,7 +28,7 @@ ECO, with its GDS). Both ran with the sign-off configuration of this commit exce
 | Clock pin slew, typical corner | <= 150 ps | 512 ps on 20 pins | signoff_k_final |
 | Flyback readout | <= 30,000 cycles | 28,812 cycles | signoff_k_route bench |
 | Lost events at full link rate | 0 | 0 | signoff_k_route bench |
-| Static IR drop per rail at the virus power | <= 1.6% | not measured on the new grid yet (feed points of the old die) | signoff_k_route |
+| Static IR drop per rail at the virus power | <= 1.6% | VDD 0.30% (3.56 mV), VSS 0.22% (2.61 mV) at virus_events, feed points from flow/power_sources.py | signoff_k_full (final database) |
 | Hold buffers | < 10% of cell area | 3.92% | closure_rtl_k final (flow/hold_share.py) |
 | Core utilization | 53% at the floorplan | 53.0% floorplan, 56.8% placed, 59.3% final | closure_rtl_k (flow/utilization.py) |
 | Instances | about 31,000 | 38,601 at synthesis (38,496 standard cells without buffers and ties, 13 macros, 92 pads); 2,349 shared ties after placement | closure_rtl_k |
@@ -106,8 +106,8 @@ Open (each stands in signoff/pending with its figure):
 - Clock pin slew 512 ps at the typical corner on 20 leaves of 600 um wires (repair_clock_nets -max_wire_length 600).
 - Router shorts at the pin edges of the bank macros and the gate map (global route overflow 158), 112 antenna nets
   (no diode round after the detailed route), TopMetal1 spacing at six pad straps on the south side.
-- IR drop on the new grid: the feed points had to be generated anew (flow/power_sources.py); the run that measures
-  them, and the IR maps before and after hot-spot fixes, follow.
+- The IR maps before and after hot-spot fixes, and release 1.0, follow the closure (the drop on the new grid is
+  0.30% for VDD against 1.6%).
 - The buffered clock trunk along the channels and the column gap has not been built; the trees route on Metal4 and
   Metal5 instead.
 - The project's clock report (flow/clock_report.tcl) reads 1.2 to 2.0 ns of clk_core insertion at the slow corner
