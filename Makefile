@@ -159,15 +159,15 @@ $(B)/droute.stamp: $(B)/groute.odb FORCE
 	@$(STAMP) $@ $< flow/droute.tcl flow/views.tcl "$(CONFIG):Kit views,Routing"
 
 $(B)/eco.stamp: $(B)/route.odb $(B)/route.spef FORCE
-	@$(STAMP) $@ $(B)/route.odb $(B)/route.spef $(SDC_ALL) flow/eco.tcl flow/eco_route.tcl flow/port_layer.tcl flow/extract.tcl flow/read_constraints.tcl flow/views.tcl \
+	@$(STAMP) $@ $(B)/route.odb $(B)/route_slow.spef $(B)/route_fast.spef $(SDC_ALL) flow/eco.tcl flow/eco_route.tcl flow/port_layer.tcl flow/extract.tcl flow/read_constraints.tcl flow/views.tcl \
 	  "$(CONFIG):Kit views,Synthesis,Placement,Clock tree,Routing"
 
-$(B)/final_timing.stamp: $(B)/final.odb FORCE
-	@$(STAMP) $@ $< $(SDC_ALL) flow/final_timing.tcl flow/read_constraints.tcl \
+$(B)/final_timing.stamp: $(B)/final.odb $(B)/final.spef FORCE
+	@$(STAMP) $@ $< $(B)/final.spef $(SDC_ALL) flow/final_timing.tcl flow/parasitics.tcl flow/read_constraints.tcl \
 	  "$(CONFIG):Kit views,Clock tree,Routing"
 
-$(B)/clock_report.stamp: $(B)/final.odb FORCE
-	@$(STAMP) $@ $< $(SDC_ALL) flow/clock_report.tcl flow/read_constraints.tcl \
+$(B)/clock_report.stamp: $(B)/final.odb $(B)/final.spef FORCE
+	@$(STAMP) $@ $< $(B)/final.spef $(SDC_ALL) flow/clock_report.tcl flow/parasitics.tcl flow/read_constraints.tcl \
 	  "$(CONFIG):Kit views,Placement,Clock tree,Routing"
 
 $(B)/gds.stamp: $(B)/final.odb FORCE
@@ -186,9 +186,10 @@ $(B)/route.odb: $(B)/droute.stamp
 	$(call TIMED,droute) $(BACKEND) flow/droute.tcl > $(LOGS)/droute.log 2>&1 \
 	  || { tail -20 $(LOGS)/droute.log; exit 1; }
 
-$(B)/route.spef: $(B)/route.odb
-	STAGE=route $(call TIMED,extract_route) $(BACKEND) flow/extract.tcl > $(LOGS)/extract_route.log 2>&1 \
-	  || { tail -20 $(LOGS)/extract_route.log; exit 1; }
+# extract.tcl writes STAGE.spef and a copy per corner, STAGE_CORNER.spef
+$(B)/%.spef: $(B)/%.odb
+	STAGE=$* $(call TIMED,extract_$*) $(BACKEND) flow/extract.tcl > $(LOGS)/extract_$*.log 2>&1 \
+	  || { tail -20 $(LOGS)/extract_$*.log; exit 1; }
 
 # The ECO repairs the netlist in one session, and eco_route.tcl routes the
 # changed nets in the next and writes final.odb, final.def and final.v

@@ -30,8 +30,12 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $rcx_rules -corner_cnt 1
-  set parasitics "extracted"
+  source flow/parasitics.tcl
+  set unannotated [read_routed_parasitics $build_dir $stage $corner]
+  if {$unannotated > 0} {
+    error "clock report: $unannotated drivers without parasitics"
+  }
+  set parasitics "extracted, from ${stage}_$corner.spef"
 } else {
   foreach {layer resistance capacitance} $layer_rc {
     set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
@@ -55,9 +59,9 @@ proc sta_pin {iterm} {
 # Clock sinks
 # ----------------------------------------------------------------------------
 
-# Walk each tree through buffers and clock gates down to register and SRAM
-# clock pins. The divider's flop is a clk_core sink, and clk_res starts
-# behind its bypass mux.
+# Walk each tree through buffers, the SRAM branch's delay cells and clock
+# gates down to register and SRAM clock pins. The divider's flop is a
+# clk_core sink, and clk_res starts behind its bypass mux.
 set roots {
   clk_core u_pad_clk_core                    p2c
   clk_sns  u_pad_sns_clk                     p2c
@@ -87,7 +91,7 @@ foreach {clock path term} $roots {
       set inst   [$iterm getInst]
       set master [[$inst getMaster] getName]
       set term   [[$iterm getMTerm] getName]
-      if {[string match sg13g2_buf_* $master]} {
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate4sd* $master]} {
         set next [[$inst findITerm X] getNet]
         set gates($next) $gates($net)
         lappend nets $next

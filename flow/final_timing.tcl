@@ -19,7 +19,11 @@ set sdc_file $::env(SDC)
 set ::clock_tree_built 1
 source flow/read_constraints.tcl
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $rcx_rules -corner_cnt 1
+source flow/parasitics.tcl
+set unannotated [read_routed_parasitics $build_dir final $corner]
+if {$unannotated > 0} {
+  error "final timing: $unannotated drivers without parasitics"
+}
 
 set setup_wns [sta::worst_slack -max]
 set setup_tns [sta::total_negative_slack -max]
@@ -28,7 +32,7 @@ set hold_tns  [sta::total_negative_slack -min]
 
 set report $build_dir/final_timing_${mode}_$corner.rpt
 set handle [open $report w]
-puts $handle "Routed timing, mode $mode, corner $corner, clocks propagated, parasitics extracted"
+puts $handle "Routed timing, mode $mode, corner $corner, clocks propagated, extracted parasitics from final_$corner.spef"
 puts $handle [format "%-12s %10.3f ns" "setup WNS" [expr {min(0.0, $setup_wns)}]]
 puts $handle [format "%-12s %10.3f ns" "setup TNS" $setup_tns]
 puts $handle [format "%-12s %10.3f ns" "setup worst" $setup_wns]

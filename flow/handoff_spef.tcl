@@ -13,6 +13,18 @@ extract_parasitics -ext_model_file $rcx_rules -corner_cnt 1
 # The kit's extraction rules hold a single RC model, so every timing corner
 # gets the same parasitics under its own name
 file mkdir $views_dir
-foreach corner {slow typ fast} {
-  write_spef $views_dir/${design_name}_$corner.spef
+write_spef $views_dir/${design_name}.spef
+
+# Capacitance per corner scaled as the routed timing takes it
+set handle [open $views_dir/${design_name}.spef]
+set text [read $handle]
+close $handle
+file delete $views_dir/${design_name}.spef
+foreach {corner scale} $wire_cap_scale {
+  if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled] != 1} {
+    error "views: no unscaled C_UNIT line in the extracted SPEF"
+  }
+  set handle [open $views_dir/${design_name}_$corner.spef w]
+  puts -nonewline $handle $scaled
+  close $handle
 }
