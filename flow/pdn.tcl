@@ -150,6 +150,31 @@ proc via_array {swire x1 y1 x2 y2} {
   return $count
 }
 
+# A strap that ends up closer to a grid stripe of its own net than the
+# layer's spacing (TM1.b, and TM2.bR for wide TopMetal2) is widened to
+# meet it: on run k the VSS straps stood 1.48 um beside TopMetal1 stripes
+set top_spacing($tm1) [expr {round(1.64 * $dbu)}]
+set top_spacing($tm2) [expr {round(5.0 * $dbu)}]
+proc close_gaps {net layer x1 x2 y1 y2} {
+  set spacing $::top_spacing($layer)
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $layer || [$box yMax] <= $y1 || [$box yMin] >= $y2} {
+        continue
+      }
+      set gap_right [expr {[$box xMin] - $x2}]
+      set gap_left  [expr {$x1 - [$box xMax]}]
+      if {$gap_right > 0 && $gap_right < $spacing} {
+        set x2 [$box xMin]
+      }
+      if {$gap_left > 0 && $gap_left < $spacing} {
+        set x1 [$box xMax]
+      }
+    }
+  }
+  return [list $x1 $x2]
+}
+
 set vdd_net [$block findNet VDD]
 set vss_net [$block findNet VSS]
 set grid_cut_boxes(VDD) [grid_cuts $vdd_net]
@@ -200,9 +225,11 @@ foreach edge {north south} {
     if {$vdd_x < $ring_x1 || $vss_x + $strap > $ring_x2} {
       continue
     }
-    odb::dbSBox_create $vdd_wire $tm2 $vdd_x [lindex $vdd_strap 0] [expr {$vdd_x + $strap}] [lindex $vdd_strap 1] STRIPE
+    lassign [close_gaps $vdd_net $tm2 $vdd_x [expr {$vdd_x + $strap}] {*}$vdd_strap] vdd_x1 vdd_x2
+    odb::dbSBox_create $vdd_wire $tm2 $vdd_x1 [lindex $vdd_strap 0] $vdd_x2 [lindex $vdd_strap 1] STRIPE
     via_array $vdd_wire $vdd_x [lindex $vdd_rail 0] [expr {$vdd_x + $strap}] [lindex $vdd_rail 1]
-    odb::dbSBox_create $vss_wire $tm1 $vss_x [lindex $vss_strap 0] [expr {$vss_x + $strap}] [lindex $vss_strap 1] STRIPE
+    lassign [close_gaps $vss_net $tm1 $vss_x [expr {$vss_x + $strap}] {*}$vss_strap] vss_x1 vss_x2
+    odb::dbSBox_create $vss_wire $tm1 $vss_x1 [lindex $vss_strap 0] $vss_x2 [lindex $vss_strap 1] STRIPE
     via_array $vss_wire $vss_x $vss_ring_lo [expr {$vss_x + $strap}] $vss_ring_hi
     incr pad_links
   }
