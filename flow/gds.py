@@ -23,6 +23,9 @@ options.lefdef_config.map_file = map_file
 options.lefdef_config.lef_files = lef_files.split()
 options.lefdef_config.read_lef_with_def = False
 
+# Routing blockages over the macros steer the router and are not layout
+options.lefdef_config.produce_blockages = False
+
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(top_cell)
