@@ -207,7 +207,7 @@ set clock_root_buffer        sg13g2_buf_16
 set clock_cluster_size       8
 set clock_cluster_diameter   60
 set clock_buffer_distance    600
-set clock_wire_limit         600
+set clock_wire_limit         300
 
 # Clock nets route on Metal4 and Metal5 only, and the tree is built for
 # their mean resistance and capacitance. On the stock layers the trees
@@ -229,6 +229,9 @@ set macro_tap_distance       500.0
 set macro_delay_cell         sg13g2_dlygate4sd3_1
 set macro_delay_step         0.64
 set macro_delay_limit        4
+
+# Delay cells ahead of each result output pad (see eco.tcl)
+set result_delay_count       2
 
 set hold_margin              0.08
 set hold_buffer_limit        0.10
@@ -270,6 +273,11 @@ set route_adjustment {
   Metal4 0.15
   Metal5 0.15
 }
+# Metal2 and Metal4 are blocked over every macro (see groute.tcl), Metal2
+# short of the pin edge by this much
+set macro_blocked_layers     {Metal2 Metal4}
+set pin_edge_clearance       1.0
+
 set gap_width_limit          100.0
 set detour_buffer            sg13g2_buf_4
 set detour_offset            20.0
@@ -291,7 +299,17 @@ set antenna_iterations       5
 set antenna_margin           30
 set antenna_rounds           0
 
+# The ECO's route is followed by one round, once its markers are few
+set eco_antenna_rounds       1
+
 # Plain fill only, since decap cells next to signal wires can break M1.b
 set fill_cells               {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 set rcx_rules                $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# Extracted wire capacitance per corner, scaled as sign-off scales it
+set wire_cap_scale {
+  slow  1.12
+  typ   1.00
+  fast  0.88
+}

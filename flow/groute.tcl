@@ -141,6 +141,50 @@ report_worst_slack -max
 report_worst_slack -min
 
 # ----------------------------------------------------------------------------
+# Routing blockages over the macros
+# ----------------------------------------------------------------------------
+
+# The SRAMs leave Metal4 open in columns between their obstructions, but
+# their supply pins close those columns at the pin edge, so no wire can
+# cross a macro there. The routers counted the columns as capacity: on
+# run k, 162 of the 184 markers left after detailed routing lay inside
+# macro outlines, most of them Metal4 shorts against the SRAMs' own
+# supply pins. Metal2 stops short of the pin edge, where the pins are
+# reached from outside.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pin_y_low  [$box yMax]
+  set pin_y_high [$box yMin]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set pin_y_low  [expr {min($pin_y_low, [$pin_box yMin])}]
+    set pin_y_high [expr {max($pin_y_high, [$pin_box yMax])}]
+  }
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  set clearance [expr {round($pin_edge_clearance * $dbu)}]
+  foreach layer_name $macro_blocked_layers {
+    set y_low  [$box yMin]
+    set y_high [$box yMax]
+    if {$layer_name eq "Metal2"} {
+      if {$pin_y_high < $middle} {
+        set y_low [expr {$pin_y_high + $clearance}]
+      } else {
+        set y_high [expr {$pin_y_low - $clearance}]
+      }
+    }
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
+      [$box xMin] $y_low [$box xMax] $y_high
+  }
+}
+puts "groute: [llength [$block getObstructions]] obstructions"
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
