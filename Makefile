@@ -160,7 +160,7 @@ $(B)/droute.stamp: $(B)/groute.odb FORCE
 
 $(B)/eco.stamp: $(B)/route.odb $(B)/route.spef FORCE
 	@$(STAMP) $@ $(B)/route.odb $(B)/route_slow.spef $(B)/route_fast.spef $(SDC_ALL) flow/eco.tcl flow/eco_route.tcl flow/port_layer.tcl flow/extract.tcl flow/read_constraints.tcl flow/views.tcl \
-	  "$(CONFIG):Kit views,Synthesis,Placement,Clock tree,Routing"
+	  "$(CONFIG):Kit views,Synthesis,Placement,Clock tree,Routing,Routed ECO"
 
 $(B)/final_timing.stamp: $(B)/final.odb $(B)/final.spef FORCE
 	@$(STAMP) $@ $< $(B)/final.spef $(SDC_ALL) flow/final_timing.tcl flow/parasitics.tcl flow/read_constraints.tcl \

@@ -207,7 +207,7 @@ set clock_root_buffer        sg13g2_buf_16
 set clock_cluster_size       8
 set clock_cluster_diameter   60
 set clock_buffer_distance    600
-set clock_wire_limit         300
+set clock_wire_limit         600
 
 # Clock nets route on Metal4 and Metal5 only, and the tree is built for
 # their mean resistance and capacitance. On the stock layers the trees
@@ -313,3 +313,13 @@ set wire_cap_scale {
   typ   1.00
   fast  0.88
 }
+
+# ----------------------------------------------------------------------------
+# Routed ECO
+# ----------------------------------------------------------------------------
+
+# A clock leaf whose pins see more than this at the slow corner gets a
+# buffer among them: the typical limit times 1.19, the ratio of the two on
+# run k's worst pin
+set clock_leaf_slew_slow     0.160
+set clock_leaf_buffer        sg13g2_buf_8

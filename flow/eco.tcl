@@ -32,16 +32,17 @@ set dbu   [$block getDbUnitsPerMicron]
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 
-# The extraction of the routed database serves both corners
+# The extraction, each corner with its own capacitance scale, gives the
+# starting figures
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/route.spef
+  read_spef -corner $corner $build_dir/route_$corner.spef
 }
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
 # ----------------------------------------------------------------------------
-# Repair
+# State before the repair
 # ----------------------------------------------------------------------------
 
 # Each cell's place and master, and each signal net's pins with their
@@ -74,9 +75,26 @@ foreach net [$block getNets] {
   }
 }
 
-set_routing_layers -signal $route_layers -clock $clock_route_layers
-remove_fillers
-global_route -start_incremental -allow_congestion
+# ----------------------------------------------------------------------------
+# Estimates for changed nets
+# ----------------------------------------------------------------------------
+
+# A net that a repair changes loses its extracted parasitics. Without a
+# source of estimates it then counted as a bare pin load: on run k the
+# ECO's hold buffers drove up to 487 fF that no repair saw, and the SRAM
+# branch's delay cells gave 0.9 ns more delay than the ECO had counted.
+# Such nets are estimated from their Steiner trees, with the wire
+# capacitance scaled per corner as the extraction is. Global routes as the
+# source were tried on run k's routes and left pins unreached, which
+# stopped repair_design (RSZ-0074).
+foreach corner $corners {
+  set scale [dict get $wire_cap_scale $corner]
+  set_wire_rc -corner $corner -signal -resistance [lindex $signal_wire_rc 0] \
+    -capacitance [expr {[lindex $signal_wire_rc 1] * $scale}]
+  set_wire_rc -corner $corner -clock -resistance [lindex $clock_tree_wire_rc 0] \
+    -capacitance [expr {[lindex $clock_tree_wire_rc 1] * $scale}]
+}
+est::set_parasitics_src placement
 
 # ----------------------------------------------------------------------------
 # SRAM clock lead on the routed trees
@@ -95,6 +113,17 @@ proc plain_name {object} {
 proc sta_pin {iterm} {
   set name "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
   return [get_pins [string map {[ \\[ ] \\]} $name]]
+}
+
+# insert_buffer leaves the nets of the new cell without parasitics until a
+# repair runs, so they are estimated here
+proc estimate_cell_nets {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getSigType] ni {POWER GROUND} && $net ne "NULL"} {
+      est::estimate_parasitic_net [get_nets [string map {[ \\[ ] \\]} [plain_name $net]]]
+    }
+  }
 }
 
 proc mean_arrival {iterms} {
@@ -136,16 +165,112 @@ for {set step 0} {$step < $macro_delay_limit} {incr step} {
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name clk_macro_delay_$step -net_name clk_macro_delay_net_$step
   # insert_buffer appends a number to the names it is given, so the new
-  # net is found through the root's input
+  # net and cell are found through the root's input
   [$root_input getNet] setSigType CLOCK
+  estimate_cell_nets [[[$root_input getNet] getFirstOutput] getInst]
   incr step_count
 }
 puts "eco: $step_count delay cells ahead of the SRAM branch root"
 
-# Slew, capacitance and fanout on the extracted wires, then setup. The
+# ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+
+# Some leaf nets were routed far around the macros (one of 411 um across
+# took 2,180 um of wire on run k) and reached their clock pins with 0.51 ns
+# of slew at the typical corner. Such a leaf gets a buffer among its pins.
+set slow_leaves [dict create]
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ni {CLK GATE GATE_N}} {
+      continue
+    }
+    if {[get_property [sta_pin $iterm] slew_max] > $clock_leaf_slew_slow} {
+      dict set slow_leaves [$net getName] $net
+    }
+  }
+}
+set leaf_count 0
+dict for {name net} $slow_leaves {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set x 0.0
+  set y 0.0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x / double($dbu) / [llength $loads]}]
+    set y [expr {$y + $pin_y / double($dbu) / [llength $loads]}]
+  }
+  insert_buffer -buffer_cell $clock_leaf_buffer \
+    -net [get_nets [string map {[ \\[ ] \\]} [plain_name $net]]] \
+    -load_pins [lmap iterm $loads {sta_pin $iterm}] -location [list $x $y] \
+    -buffer_name clk_leaf_$leaf_count -net_name clk_leaf_net_$leaf_count
+  set buffer [[[lindex $loads 0] getNet] getFirstOutput]
+  [[lindex $loads 0] getNet] setSigType CLOCK
+  estimate_cell_nets [$buffer getInst]
+  incr leaf_count
+}
+puts "eco: $leaf_count clock leaves buffered"
+
+# ----------------------------------------------------------------------------
+# Result outputs
+# ----------------------------------------------------------------------------
+
+# At the board load an output pad falls about 0.5 ns sooner than it rises,
+# so falling result data beat the forwarded clock's rising edge and missed
+# hold at the fast corner by up to 0.18 ns on run k. Hold into the result
+# clocks is left out of this session's repair (see above), and the delay
+# cells go in by count: two cost about 1.3 ns of the 6.2 ns or more of
+# setup slack that these outputs keep at the slow corner.
+set core  [$block getCoreArea]
+set inset [expr {10 * $dbu}]
+set result_pads 0
+foreach inst [$block getInsts] {
+  set name [plain_name $inst]
+  if {![string match u_pad_res_* $name] || $name eq "u_pad_res_clk"} {
+    continue
+  }
+  set input [$inst findITerm c2p]
+  lassign [$input getAvgXY] found x y
+  set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset) / double($dbu)}]
+  set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset) / double($dbu)}]
+  for {set step 0} {$step < $result_delay_count} {incr step} {
+    insert_buffer -buffer_cell $macro_delay_cell \
+      -net [get_nets [string map {[ \\[ ] \\]} [plain_name [$input getNet]]]] \
+      -load_pins [sta_pin $input] -location [list $x $y] \
+      -buffer_name ${name}_delay_$step -net_name ${name}_delay_net_$step
+    estimate_cell_nets [[[$input getNet] getFirstOutput] getInst]
+  }
+  incr result_pads
+}
+if {$result_pads != 10} {
+  error "eco: expected 10 result output pads, found $result_pads"
+}
+
+# ----------------------------------------------------------------------------
+# Repairs
+# ----------------------------------------------------------------------------
+
+# repair_timing takes a routed design to estimates from detailed routes,
+# which this OpenROAD builds from global routes, and any global routes in
+# the session turn the estimates to them. Its first buffering move then
+# stopped on a pin that the global routes of the routed database miss
+# (GRT-0703). So the design counts as unrouted while the repairs run, and
+# the global routes of the changed nets come after them.
+rename design_is_routed routed_design_check
+proc design_is_routed {args} {
+  return 0
+}
+
+# Slew, capacitance and fanout on the routed lengths, then setup. The
 # test pins stay held: every mode holds scan_en and test_mode constant, so
 # no timing check sees a slew on their trees.
 repair_design
+puts [format "eco: SRAM clock lead %.3f ns after the repair of slews" \
+  [expr {[mean_arrival $bank_pins] - [mean_arrival $macro_pins]}]]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 set_false_path -hold -to [get_clocks {clk_res clk_res_fwd}]
 
@@ -157,6 +282,21 @@ set_false_path -hold -to [get_clocks {clk_res clk_res_fwd}]
 set_input_delay -clock clk_apb -min 0.0 \
   [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold buffers that drive long wires, then what hold that costs
+repair_design
+repair_timing -hold -hold_margin $hold_margin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+rename design_is_routed {}
+rename routed_design_check design_is_routed
+
+# ----------------------------------------------------------------------------
+# Legalization and routes of the changed nets
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal $route_layers -clock $clock_route_layers
+remove_fillers
+global_route -start_incremental -allow_congestion
 
 # Only new and resized cells move: the others are locked while they are
 # legalized (unlocked, legalization shifted about 36,000 cells by 0.6 um on
@@ -197,4 +337,6 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion
 report_worst_slack -max
 report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 write_db $build_dir/eco_main.odb

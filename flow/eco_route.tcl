@@ -22,14 +22,35 @@ detailed_route \
   -droute_end_iter $eco_route_passes \
   -verbose 1
 
-set antenna_count [check_antennas]
-set drc_count 0
-if {[file exists $build_dir/eco_drc.rpt]} {
-  set handle [open $build_dir/eco_drc.rpt]
-  set drc_count [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
+proc drc_count {} {
+  global build_dir
+  set count 0
+  if {[file exists $build_dir/eco_drc.rpt]} {
+    set handle [open $build_dir/eco_drc.rpt]
+    set count [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+  }
+  return $count
 }
-puts "eco: $drc_count DRC markers, $antenna_count antenna violations"
+
+set antenna_count [check_antennas]
+puts "eco: [drc_count] DRC markers, $antenna_count antenna violations"
+
+# Diodes on the nets that the final routes left over the ratio, in the
+# room that the fill gives up, then the changed nets routed again
+for {set round 0} {$round < $eco_antenna_rounds && $antenna_count > 0} {incr round} {
+  remove_fillers
+  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  detailed_route \
+    -output_drc $build_dir/eco_drc.rpt \
+    -droute_end_iter $eco_route_passes \
+    -verbose 1
+  set antenna_count [check_antennas]
+  puts "eco: antenna round $round, [drc_count] DRC markers, $antenna_count antenna violations"
+}
 
 # Signal ports on the top signal layer, as the floorplan stage now places
 # them; a database from before that change gets them moved here
