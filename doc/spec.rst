@@ -463,8 +463,11 @@ Each clock pad feeds a buffered tree whose nets route on Metal4 and Metal5 only,
 and leaf clusters of at most eight sinks (the Liberty fanout limit). The macros block Metal1 to Metal4, so a tree can
 cross the macro field on Metal5 alone, and on the lower layers the trees reached 7.4 ns of insertion with a repeater
 every 200 um. The SRAM clock pins have a branch of their own that leads the bank registers by about 0.6 ns at the
-slow corner (`Margins`_). The targets below hold at the slow corner on the final layout, over every register and SRAM
-clock pin of the clock, and the clock pin slew stays at or under 150 ps at the typical corner.
+slow corner (`Margins`_). A leaf net that the router takes far around the macros gets a buffer among its pins on the
+routed layout once its clock pins see more than 0.16 ns at the slow corner (150 ps at typical times 1.19, the ratio of
+the two corners on the worst pin of run closure_rtl_k). The targets below hold at the slow corner on the final layout,
+over every register and SRAM clock pin of the clock, and the clock pin slew stays at or under 150 ps at the typical
+corner.
 
 ==========  ================  ==========
 Clock       Insertion (ns)    Skew (ns)
@@ -783,6 +786,11 @@ APB inputs                         40 - 18                                      
 APB outputs                        40 - 28 external, into 10 pF                                    12 ns
 Hold buffer allowance              10% of 0.60 mm2 of cells, 16.3 um2 per sg13g2_dlygate4sd3_1     3,670 cells
 =================================  ==============================================================  ==============
+
+Routed timing takes the extracted wire capacitance times 1.12 at the slow corner and 0.88 at the fast corner, as
+sign-off does. At the board load an output pad falls about 0.5 ns sooner than it rises, so falling result data would
+pass the rising forwarded clock at the fast corner (by up to 0.18 ns on run closure_rtl_k). Two sg13g2_dlygate4sd3_1
+cells ahead of each result pad add about 0.5 ns there and 1.3 ns at the slow corner, out of the 9.52 ns above.
 
 About 700 macro input pins need hold padding (52 per bank and 72 at the gate map). At one or two delay cells each they
 need about 1,400 cells (estimate), well within the allowance. The sensor inputs are also checked for hold against the
