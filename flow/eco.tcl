@@ -79,14 +79,15 @@ foreach net [$block getNets] {
 # Estimates for changed nets
 # ----------------------------------------------------------------------------
 
-# A net that a repair changes loses its extracted parasitics. Without a
-# source of estimates it then counted as a bare pin load: on run k the
-# ECO's hold buffers drove up to 487 fF that no repair saw, and the SRAM
-# branch's delay cells gave 0.9 ns more delay than the ECO had counted.
-# Such nets are estimated from their Steiner trees, with the wire
-# capacitance scaled per corner as the extraction is. Global routes as the
-# source were tried on run k's routes and left pins unreached, which
-# stopped repair_design (RSZ-0074).
+# A net that a repair changes loses its extracted parasitics and counts as
+# a bare pin load until it is estimated again: on run k the ECO's hold
+# buffers drove up to 487 fF that no repair saw, and the SRAM branch's
+# delay cells gave 0.9 ns more delay than the ECO had counted. After each
+# step every changed net is estimated from its Steiner tree, with the wire
+# capacitance scaled per corner as the extraction is. Other nets keep the
+# extraction. With placement or global routes as the resizer's own source,
+# the resizer estimated every net it visited afresh, and the ECO missed 153
+# slew violations on detoured nets that the extraction showed.
 foreach corner $corners {
   set scale [dict get $wire_cap_scale $corner]
   set_wire_rc -corner $corner -signal -resistance [lindex $signal_wire_rc 0] \
@@ -94,7 +95,71 @@ foreach corner $corners {
   set_wire_rc -corner $corner -clock -resistance [lindex $clock_tree_wire_rc 0] \
     -capacitance [expr {[lindex $clock_tree_wire_rc 1] * $scale}]
 }
-est::set_parasitics_src placement
+
+proc changed_nets {} {
+  set changed {}
+  foreach net [$::block getNets] {
+    if {![signal_net $net]} {
+      continue
+    }
+    set name [$net getName]
+    if {![info exists ::net_before($name)] || $::net_before($name) ne [net_state $net]} {
+      lappend changed $net
+    }
+  }
+  return $changed
+}
+
+proc sta_net {net} {
+  return [get_nets [string map {[ \\[ ] \\]} [plain_name $net]]]
+}
+
+# repair_timing puts a hold buffer at the driver, where it drove the whole
+# routed wire: on run k, hold buffers drove up to 536 fF with 4 ns of slew
+# after the route, and setup missed by 2.7 ns through them. Each one moves
+# among the pins that it delays, and the driver keeps the wire that the
+# extraction showed it could drive.
+proc place_hold_buffers {} {
+  set moved 0
+  foreach inst [$::block getInsts] {
+    if {[info exists ::before([$inst getName])] || ![string match hold* [$inst getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      incr x [expr {round($pin_x / [llength $loads])}]
+      incr y [expr {round($pin_y / [llength $loads])}]
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    if {abs($inst_x - $x) + abs($inst_y - $y) > 20 * $::dbu} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "eco: $moved hold buffers moved among their loads"
+}
+
+proc estimate_changed_nets {} {
+  set count 0
+  foreach net [changed_nets] {
+    if {[llength [$net getITerms]] > 1} {
+      est::estimate_parasitic_net [sta_net $net]
+      incr count
+    }
+  }
+  puts "eco: $count changed nets estimated"
+}
 
 # ----------------------------------------------------------------------------
 # SRAM clock lead on the routed trees
@@ -115,13 +180,11 @@ proc sta_pin {iterm} {
   return [get_pins [string map {[ \\[ ] \\]} $name]]
 }
 
-# insert_buffer leaves the nets of the new cell without parasitics until a
-# repair runs, so they are estimated here
 proc estimate_cell_nets {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {[$iterm getSigType] ni {POWER GROUND} && $net ne "NULL"} {
-      est::estimate_parasitic_net [get_nets [string map {[ \\[ ] \\]} [plain_name $net]]]
+      est::estimate_parasitic_net [sta_net $net]
     }
   }
 }
@@ -255,11 +318,10 @@ if {$result_pads != 10} {
 # ----------------------------------------------------------------------------
 
 # repair_timing takes a routed design to estimates from detailed routes,
-# which this OpenROAD builds from global routes, and any global routes in
-# the session turn the estimates to them. Its first buffering move then
-# stopped on a pin that the global routes of the routed database miss
-# (GRT-0703). So the design counts as unrouted while the repairs run, and
-# the global routes of the changed nets come after them.
+# which this OpenROAD builds from global routes, and its first buffering
+# move then stopped on a pin that the global routes of the routed database
+# miss (GRT-0703). So the design counts as unrouted while the repairs run,
+# and the global routes of the changed nets come after them.
 rename design_is_routed routed_design_check
 proc design_is_routed {args} {
   return 0
@@ -269,9 +331,11 @@ proc design_is_routed {args} {
 # test pins stay held: every mode holds scan_en and test_mode constant, so
 # no timing check sees a slew on their trees.
 repair_design
+estimate_changed_nets
 puts [format "eco: SRAM clock lead %.3f ns after the repair of slews" \
   [expr {[mean_arrival $bank_pins] - [mean_arrival $macro_pins]}]]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+estimate_changed_nets
 set_false_path -hold -to [get_clocks {clk_res clk_res_fwd}]
 
 # In shift mode the tester may change the APB inputs at the clock edge
@@ -282,10 +346,17 @@ set_false_path -hold -to [get_clocks {clk_res clk_res_fwd}]
 set_input_delay -clock clk_apb -min 0.0 \
   [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 repair_timing -hold -hold_margin $hold_margin
+place_hold_buffers
+estimate_changed_nets
 
-# Hold buffers that drive long wires, then what hold that costs
+# Electrical misses that remain, then what hold that costs
 repair_design
+estimate_changed_nets
 repair_timing -hold -hold_margin $hold_margin
+place_hold_buffers
+estimate_changed_nets
+report_worst_slack -max
+report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 rename design_is_routed {}
 rename routed_design_check design_is_routed
