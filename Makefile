@@ -260,9 +260,9 @@ stitch-check: $(B)/stitch.odb
 # ----------------------------------------------------------------------------
 
 SIGNOFF_OUT    := build/signoff_full
-SIGNOFF_CHECKS := signoff-run scan-sim bist-sim hold-share utilization clock-report ir-map fourstate floorplan-check
+SIGNOFF_CHECKS := signoff-run route-opens scan-sim bist-sim hold-share utilization clock-report ir-map fourstate floorplan-check
 
-.PHONY: signoff signoff-run scan-sim hold-share utilization clock-report ir-map
+.PHONY: signoff signoff-run route-opens scan-sim hold-share utilization clock-report ir-map
 
 # Every check runs even after one fails, one at a time and in this order,
 # because ir-map reads the sign-off run's folder
@@ -277,6 +277,9 @@ signoff-run:
 
 scan-sim:
 	tests/scan/run_scan.sh $(B)/final.v $(B)/chains.json $(B)/scan_sim
+
+route-opens:
+	openroad -python -exit flow/route_opens.py $(B)/final.odb
 
 hold-share:
 	openroad -python -exit flow/hold_share.py $(B)/final.odb

@@ -161,6 +161,14 @@ proc estimate_changed_nets {} {
   puts "eco: $count changed nets estimated"
 }
 
+# The incremental global route follows every change from here on, so that
+# each new or changed net gets a guide for the ECO's route. Started after
+# the repairs instead, it left 392 new nets without guides, and so without
+# wires, on run n.
+set_routing_layers -signal $route_layers -clock $clock_route_layers
+remove_fillers
+global_route -start_incremental -allow_congestion
+
 # ----------------------------------------------------------------------------
 # SRAM clock lead on the routed trees
 # ----------------------------------------------------------------------------
@@ -320,8 +328,7 @@ if {$result_pads != 10} {
 # repair_timing takes a routed design to estimates from detailed routes,
 # which this OpenROAD builds from global routes, and its first buffering
 # move then stopped on a pin that the global routes of the routed database
-# miss (GRT-0703). So the design counts as unrouted while the repairs run,
-# and the global routes of the changed nets come after them.
+# miss (GRT-0703). So the design counts as unrouted while the repairs run.
 rename design_is_routed routed_design_check
 proc design_is_routed {args} {
   return 0
@@ -364,10 +371,6 @@ rename routed_design_check design_is_routed
 # ----------------------------------------------------------------------------
 # Legalization and routes of the changed nets
 # ----------------------------------------------------------------------------
-
-set_routing_layers -signal $route_layers -clock $clock_route_layers
-remove_fillers
-global_route -start_incremental -allow_congestion
 
 # Only new and resized cells move: the others are locked while they are
 # legalized (unlocked, legalization shifted about 36,000 cells by 0.6 um on
