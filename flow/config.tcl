@@ -278,6 +278,7 @@ set route_adjustment {
 set macro_blocked_layers     {Metal2 Metal4}
 set pin_edge_clearance       1.0
 
+set route_congestion_passes  30
 set gap_width_limit          100.0
 set detour_buffer            sg13g2_buf_4
 set detour_offset            20.0

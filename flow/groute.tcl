@@ -193,11 +193,13 @@ foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# FastRoute's rerouting passes only search near each net's box and never
-# cleared the macro edges in 100 passes, where CUGR's maze stage settles
-# the same design in seconds. What overflow is left, mostly in the gcells
-# that straddle the macros' pin edges, goes to the detailed router.
-global_route -use_cugr -allow_congestion -verbose
+# FastRoute honours the blockages over the macros. CUGR did not: its
+# guides on run n put 40 Metal4 boxes inside macros next to their pin
+# edges, where the detailed router left 209 of its 219 markers, and 158
+# gcells overflowed. On run n's placement FastRoute ends with no overflow
+# and no Metal4 guide inside a macro in 2.5 minutes. On the floorplan of
+# run g it had not cleared the macro edges in 100 passes.
+global_route -congestion_iterations $route_congestion_passes -allow_congestion -verbose
 
 # ----------------------------------------------------------------------------
 # Timing repair on the global routes
