@@ -32,3 +32,7 @@ route_clock_scan_g,2026-12-24,032979b,detailed route (sensor and result chain en
 closure_floorplan_h,2026-12-24,d98f21f,detailed route (die 3020 x 2700; row halo; map channel 82.6 um; shared ties; 12 passes then an antenna round),-0.440,-2.80,-,220,293,-
 closure_rtl_k,2026-12-25,dde3bd7,detailed route (names kept through synthesis; clock on Metal4 and Metal5; 12 passes),-0.260,-0.49,-,158,184,-
 closure_rtl_k_eco,2026-12-25,2d35103,final (ECO in one two-corner session and its route; sign-off figures of signoff_k_final),-1.601,-52.08,-0.201,158,165,962327
+closure_clock_m,2026-12-25,e6207fd,global route (clock wires repeated every 300 um; stopped in detailed route pass 1),-1.220,-2.33,-,176,-,-
+closure_route_n,2026-12-25,40b8308,detailed route (Metal2 and Metal4 blocked over the macros; CUGR; 12 passes),-0.260,-0.49,-,158,219,-
+closure_route_n_eco,2026-12-25,626e96c,final (ECO with per-corner extraction and Steiner estimates of changed nets; one antenna round; figures of signoff_n_part),-4.144,-163.6,-0.150,158,349,959406
+closure_fastroute_p,2026-12-25,ecb5e6c,detailed route (global route by FastRoute; 12 passes),-0.880,-1.39,-,47,4,-

@@ -8,38 +8,42 @@ histogram with the transmitted code, picks and interpolates the peaks, sends dep
 
 ![Routed chip](runs/final_chip.png)
 
-The picture is the final database of run closure_rtl_k (flow of commit dde3bd7 to the route, ECO of commit 2d35103):
-the floorplan for closure (die 3,020 x 2,700 um), 12 router passes, the ECO and its route, 165 router markers left.
-Its run record is runs/closure_floorplan.rst.
+The picture is the final database of run closure_route_n (flow of commit 40b8308 to the route, ECO of commit
+626e96c): run k's placement, Metal2 and Metal4 blocked over the macros, the reworked ECO, its route and one antenna
+round, 349 router markers left. Its run record is runs/closure_route_n.rst, which also covers run closure_fastroute_p
+(global route by FastRoute, 4 markers after detailed routing; the flow of this commit).
 
 ## Targets and results
 
 The chip is **not signed off**. The table gives each target of the specification with the latest measured figure and
-the run that made it. Sign-off figures are from run signoff_k_full, a full run with --record on the final database and
-GDS of closure_rtl_k (runs/signoff.csv): 21 checks pass; open or failed are routing, antenna, drc, lvs, slack, clocks
-and electrical, and ir failed only on a pending row that this commit removes. signoff_k_route and signoff_k_final are
-earlier runs on the routed database before the ECO and an --only run on the final one.
+the run that made it. signoff_k_full is the last full sign-off run (recorded in runs/signoff.csv), on the final
+database and GDS of closure_rtl_k. signoff_n_part is an --only run (slack, clocks, electrical, antenna, routing,
+parasitics, placement, structure) on the final database of closure_route_n; its GDS, drc, lvs, power and ir were not
+run.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, OCV 5%, func and mbist | WNS >= 0 | -1.60 ns, 81 endpoints (gate map to register file) | signoff_k_full |
-| Hold, every mode and corner | >= 0 | -0.20 ns slow, -0.10 ns fast at SRAM pins; shift -0.20 ns; output hold -0.18 ns fast | signoff_k_full |
-| Shift-mode port-register skew | <= 1.2 ns | met | signoff_k_full |
-| Clock pin slew, typical corner | <= 150 ps | 512 ps on 20 pins | signoff_k_full |
+| Setup, slow corner, OCV 5%, func and mbist | WNS >= 0 | -4.14 ns, 143 endpoints (hold buffers and registers driving up to 490 fF of detoured wire) | signoff_n_part |
+| Hold, every mode and corner | >= 0 | -0.03 ns slow, -0.15 ns fast (33 endpoints at bank inputs); no output hold miss | signoff_n_part |
+| Recovery | >= 0 | -0.51 ns func, -0.63 ns shift (reset tree of the register file) | signoff_n_part |
+| Clock pin slew, typical corner; port-register skew | <= 150 ps; sign-off's bars | met: every item of the clocks check passes, 116 ps worst in the project's clock report | signoff_n_part |
+| Clock insertion and skew, slow corner (specification's targets) | clk_core 5.0 and 1.5 ns, clk_apb 4.0 and 0.6 ns | clk_core 5.11 ns and 2.21 ns, clk_apb 2.99 ns and 1.13 ns; clk_res and clk_sns met | closure_route_n (flow/clock_report.tcl) |
 | Flyback readout | <= 30,000 cycles | 28,812 cycles | signoff_k_full bench |
 | Lost events at full link rate | 0 | 0 | signoff_k_full bench |
 | Static IR drop per rail at the virus power | <= 1.6% | VDD 0.30% (3.56 mV), VSS 0.22% (2.61 mV) at virus_events (78.7 mW), feed points from flow/power_sources.py | signoff_k_full |
-| Hold buffers | < 10% of cell area | 3.92% | closure_rtl_k final (flow/hold_share.py) |
-| Core utilization | 53% at the floorplan | 53.0% floorplan, 56.8% placed, 59.3% final | closure_rtl_k (flow/utilization.py) |
+| Hold buffers | < 10% of cell area | 3.43% | closure_route_n final (flow/hold_share.py) |
+| Core utilization | 53% at the floorplan | 53.0% floorplan, 56.8% placed, 59.3% final | closure_route_n (flow/utilization.py) |
 | Instances | about 31,000 | 38,601 at synthesis (38,496 standard cells without buffers and ties, 13 macros, 92 pads); 2,349 shared ties after placement | closure_rtl_k |
 | Die | at most 8,211,300 um2 | 3,020 x 2,700 um = 8,154,000 um2 | closure_rtl_k |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | signoff_k_full |
 | Coverage | 90% lines and branches | 99.2% lines, 98.4% branches | CI bench run |
-| Routing markers, antennas | none | 165 router markers after the ECO; 104 shorts in sign-off's trace before it; 112 antenna nets | closure_rtl_k, signoff_k_route, signoff_k_final |
-| DRC | clean | M2.b 10, TM1.b 6; every density rule met | signoff_k_full |
-| RTL against the final netlist | pass | pass (4 of 27,582 points on random runs) | signoff_k_full |
-| LVS | clean | 5 shorts, all router shorts | signoff_k_full |
-| Scan shift, memory BIST on the final netlist | pass | SCAN PASS (1,033 cycles), BIST PASS (all 13 macros, 30,758 cycles) | closure_rtl_k final |
+| Router markers | none | 349 after the ECO's route and its antenna round (320 of the 332 before the round inside macro outlines); 4 after detailed routing on run p | closure_route_n, closure_fastroute_p |
+| Antenna | none | 4 nets (ratios 217 to 221 against 200) | signoff_n_part |
+| Signal nets without wires | none | 0 of 52,025 (flow/route_opens.py) | closure_route_n |
+| DRC | clean | M2.b 10, TM1.b 6 on run k; the TM1.b straps are widened since (run n has no GDS) | signoff_k_full |
+| RTL against the final netlist | pass | pass | signoff_k_full |
+| LVS | clean | 5 router shorts on run k (run n has no GDS) | signoff_k_full |
+| Scan shift, memory BIST on the final netlist | pass | SCAN PASS (1,033 cycles) on run n; BIST PASS (all 13 macros) on run k | closure_route_n, closure_rtl_k |
 
 Core rectangle (fixed at the RTL freeze): 2,346.72 um x 2,026.08 um, lower left at (336.48, 336.42) um. Die:
 3,020 um x 2,700 um.
@@ -90,28 +94,27 @@ changes need a reason from a report, a review or a failing test.
 Closed: specification and interface (doc/), reference model and cases, protocol models, the whole RTL at full size,
 the testbench with twelve runs (reset runs from a random start, a check on records that wait on rec_ready), constraints
 by mode, the whole flow to GDS with the ECO as a scripted stage, scan stitching, coverage and mutants in CI, the
-hand-off views (`make views`, doc/pads.rst, doc/integration.rst), and these classes of the first full sign-off:
-the rtl check (flip-flop names kept through synthesis), the seal ring clear of the corner pads (die 3,020 x 2,700 um),
-the Metal1 and N-well spacing along the macro edges (rows stop 1 um short of every macro), the TopVia2 arrays of the
-grid, every density rule (own Activ, GatPoly and metal fill), the shift-mode hold at the chain heads and the
-port-register skew (clock trees on Metal4 and Metal5, chains from the sensor domain).
+hand-off views (`make views`, doc/pads.rst, doc/integration.rst), and these classes of the earlier sign-offs: the rtl
+check, the seal ring clear of the corner pads, the Metal1 and N-well spacing along the macro edges, the TopVia2 arrays
+of the grid, every density rule, the shift-mode hold at the chain heads and the port-register skew. This commit adds:
+routed timing and clock reports that read the extracted parasitics per corner and agree with sign-off (final timing
+-4.25 ns against sign-off's -4.14 ns on run n), the clock pin slew (clock leaves buffered on the routed layout), the
+output hold of the result port (two delay cells ahead of each result pad), antenna nets from 112 to 4 (a diode round
+after the ECO's route), no signal net without wires (flow/route_opens.py in `make signoff`), and the global route by
+FastRoute over blocked macros (4 markers after detailed routing on run p).
 
 Open (each stands in signoff/pending with its figure):
 
-- `make signoff` on a clean checkout has not been run in one piece; signoff_k_full ran on the database that the flow
-  of this commit builds, with the stamps re-dated by hand after edits that did not change it (runs/closure_floorplan.rst).
-- Setup -1.60 ns from the gate map to the register file, which the south-strip region put 2 mm apart; hold -0.20 ns
-  at SRAM pins; slew and capacitance on the ECO's hold buffers (no electrical repair follows the hold repair).
-- Clock pin slew 512 ps at the typical corner on 20 leaves of 600 um wires (repair_clock_nets -max_wire_length 600).
-- Router shorts at the pin edges of the bank macros and the gate map (global route overflow 158), 112 antenna nets
-  (no diode round after the detailed route), TopMetal1 spacing at six pad straps on the south side.
-- The IR maps before and after hot-spot fixes, and release 1.0, follow the closure (the drop on the new grid is
-  0.30% for VDD against 1.6%).
-- The buffered clock trunk along the channels and the column gap has not been built; the trees route on Metal4 and
-  Metal5 instead.
-- The project's clock report (flow/clock_report.tcl) reads 1.2 to 2.0 ns of clk_core insertion at the slow corner
-  and no SRAM clock pins behind the ECO's delay cells, and it finds no slew over 150 ps where sign-off finds 20 pins;
-  its walk of the trees and its extraction disagree with sign-off and are not yet trusted.
+- Setup -4.14 ns, electrical 164 slew and 19 capacitance misses, recovery -0.51 ns: the ECO estimates the nets it
+  changes from Steiner trees, and in the crowded gate map channel the routes came out two to three times longer, so
+  its hold buffers and the drivers before them carry up to 490 fF. The ECO needs a second round on the extraction of
+  its own route, or estimates that allow for the detours. Hold -0.15 ns at the fast corner on 33 bank inputs.
+- Run p (FastRoute) has its ECO and route running at this commit; its figures are not in this README. `make signoff`
+  on a clean checkout has not been run in one piece, and run n has no GDS, so drc and lvs figures are run k's.
+- The specification's clock targets are missed at clk_core (5.11 ns insertion, 2.21 ns skew) and clk_apb (1.13 ns
+  skew), now that the clock report reads the extraction; the buffered clock trunk has not been built.
+- The IR maps before and after hot-spot fixes, and release 1.0, follow the closure (the drop on the grid is 0.30%
+  for VDD against 1.6% on run k).
 - About 38,600 instances against the planned 31,000, with LANES at the floor of 26 (specification, Readout time and
   lanes).
 
