@@ -70,8 +70,8 @@ Antennas
 Figures
 -------
 
-The table compares run k's final database (signoff_k_full) with run n's (signoff_n_part, an --only run of the timing,
-routing and antenna checks) and with run p's detailed route.
+The table compares run k's final database (signoff_k_full) with those of runs n and p (signoff_n_part and
+signoff_p_part, --only runs of the timing, routing, antenna and layout checks).
 
 ==========================================  ==============  ==============  ==============
 Figure                                      k               n               p
@@ -81,15 +81,15 @@ Router markers after detailed routing       184             219             4
 Antenna nets after detailed routing         68              70              60
 SRAM branch delay cells (ECO)               2               1               0
 Hold buffers inserted by the ECO            1,349           366             179
-Router markers after the ECO's route        165             184             (running)
-Router markers after the diode round        (no round)      349             (running)
-Antenna nets, sign-off                      112             4               (running)
-Setup WNS, slow corner                      -1.60 ns        -4.14 ns        (running)
-Hold WNS, slow / fast                       -0.20 / -0.10   -0.03 / -0.15   (running)
-Output hold, fast corner                    -0.18 ns        met             (running)
-Slew / capacitance misses, slow corner      226 / 21        164 / 19        (running)
-Clock pin slew, typical corner              512 ps          met             (running)
-Signal nets without wires                   0               0               (running)
+Router markers after the ECO's route        165             184             6
+Router markers after the diode round        (no round)      349             6
+Antenna nets, sign-off                      112             4               2
+Setup WNS, slow corner                      -1.60 ns        -4.14 ns        -0.73 ns
+Hold WNS, slow / fast                       -0.20 / -0.10   -0.03 / -0.15   met / -0.11
+Output hold, fast corner                    -0.18 ns        met             met
+Slew / capacitance misses, slow corner      226 / 21        164 / 19        114 / 8
+Clock pin slew, typical corner              512 ps          met             met
+Signal nets without wires                   0               0               0
 ==========================================  ==============  ==============  ==============
 
 The ECO's own figures at its end were setup -0.37 ns and hold +0.08 ns on run n, against -4.14 and -0.15 from
@@ -112,6 +112,8 @@ Not run or not checked
   netlist (the scan shift simulation passed, 1,033 cycles).
 - The first ECO attempt on run n started the incremental global route after the repairs and left 392 nets without
   guides or wires; that database was set aside, and the flow now counts such nets (flow/route_opens.py).
-- Run p's ECO, its route and sign-off were still running when this record was written.
+- Sign-off's routing check on run p was still running when this record was written; its router markers are the
+  ECO route's own (6). Run p's setup miss (-0.73 ns) runs from the gate map's map_word registers, which drive up to
+  579 fF after the route, to the event router.
 - The congestion picture (runs/groute_congestion_p.png) is drawn from a global route made again in the picture's
   own session. The macros show as full there because no layer below Metal5 has capacity over them.

@@ -36,3 +36,4 @@ closure_clock_m,2026-12-25,e6207fd,global route (clock wires repeated every 300 
 closure_route_n,2026-12-25,40b8308,detailed route (Metal2 and Metal4 blocked over the macros; CUGR; 12 passes),-0.260,-0.49,-,158,219,-
 closure_route_n_eco,2026-12-25,626e96c,final (ECO with per-corner extraction and Steiner estimates of changed nets; one antenna round; figures of signoff_n_part),-4.144,-163.6,-0.150,158,349,959406
 closure_fastroute_p,2026-12-25,ecb5e6c,detailed route (global route by FastRoute; 12 passes),-0.880,-1.39,-,47,4,-
+closure_fastroute_p_eco,2026-12-25,ecb5e6c,final (ECO and its route with one antenna round; figures of signoff_p_part),-0.726,-9.64,-0.107,47,6,949802

@@ -8,42 +8,42 @@ histogram with the transmitted code, picks and interpolates the peaks, sends dep
 
 ![Routed chip](runs/final_chip.png)
 
-The picture is the final database of run closure_route_n (flow of commit 40b8308 to the route, ECO of commit
-626e96c): run k's placement, Metal2 and Metal4 blocked over the macros, the reworked ECO, its route and one antenna
-round, 349 router markers left. Its run record is runs/closure_route_n.rst, which also covers run closure_fastroute_p
-(global route by FastRoute, 4 markers after detailed routing; the flow of this commit).
+The picture is the final database of run closure_fastroute_p (the flow of commit ecb5e6c): run k's placement, Metal2
+and Metal4 blocked over the macros, the global route by FastRoute, the reworked ECO, its route and one antenna round,
+6 router markers left. Its run record is runs/closure_route_n.rst, which covers runs closure_clock_m, closure_route_n
+and closure_fastroute_p.
 
 ## Targets and results
 
 The chip is **not signed off**. The table gives each target of the specification with the latest measured figure and
 the run that made it. signoff_k_full is the last full sign-off run (recorded in runs/signoff.csv), on the final
-database and GDS of closure_rtl_k. signoff_n_part is an --only run (slack, clocks, electrical, antenna, routing,
-parasitics, placement, structure) on the final database of closure_route_n; its GDS, drc, lvs, power and ir were not
-run.
+database and GDS of closure_rtl_k. signoff_p_part is an --only run (slack, clocks, electrical, antenna, routing,
+parasitics, placement, structure) on the final database of closure_fastroute_p; GDS, drc, lvs, power and ir were not
+run on it.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, OCV 5%, func and mbist | WNS >= 0 | -4.14 ns, 143 endpoints (hold buffers and registers driving up to 490 fF of detoured wire) | signoff_n_part |
-| Hold, every mode and corner | >= 0 | -0.03 ns slow, -0.15 ns fast (33 endpoints at bank inputs); no output hold miss | signoff_n_part |
-| Recovery | >= 0 | -0.51 ns func, -0.63 ns shift (reset tree of the register file) | signoff_n_part |
-| Clock pin slew, typical corner; port-register skew | <= 150 ps; sign-off's bars | met: every item of the clocks check passes, 116 ps worst in the project's clock report | signoff_n_part |
-| Clock insertion and skew, slow corner (specification's targets) | clk_core 5.0 and 1.5 ns, clk_apb 4.0 and 0.6 ns | clk_core 5.11 ns and 2.21 ns, clk_apb 2.99 ns and 1.13 ns; clk_res and clk_sns met | closure_route_n (flow/clock_report.tcl) |
+| Setup, slow corner, OCV 5%, func and mbist | WNS >= 0 | -0.73 ns, 31 endpoints (gate map registers driving up to 579 fF of routed wire) | signoff_p_part |
+| Hold, every mode and corner | >= 0 | met at slow; -0.07 ns typical, -0.11 ns fast (23 endpoints at bank inputs); no output hold miss | signoff_p_part |
+| Recovery and removal | >= 0 | met | signoff_p_part |
+| Clock pin slew, typical corner; port-register skew | <= 150 ps; sign-off's bars | met: every item of the clocks check passes | signoff_p_part |
+| Clock insertion and skew, slow corner (specification's targets) | clk_core 5.0 and 1.5 ns, clk_apb 4.0 and 0.6 ns | on run n: clk_core 5.11 ns and 2.21 ns, clk_apb 2.99 ns and 1.13 ns; clk_res and clk_sns met (not measured on run p) | closure_route_n (flow/clock_report.tcl) |
 | Flyback readout | <= 30,000 cycles | 28,812 cycles | signoff_k_full bench |
 | Lost events at full link rate | 0 | 0 | signoff_k_full bench |
 | Static IR drop per rail at the virus power | <= 1.6% | VDD 0.30% (3.56 mV), VSS 0.22% (2.61 mV) at virus_events (78.7 mW), feed points from flow/power_sources.py | signoff_k_full |
-| Hold buffers | < 10% of cell area | 3.43% | closure_route_n final (flow/hold_share.py) |
-| Core utilization | 53% at the floorplan | 53.0% floorplan, 56.8% placed, 59.3% final | closure_route_n (flow/utilization.py) |
+| Hold buffers | < 10% of cell area | 2.48% | closure_fastroute_p final (flow/hold_share.py) |
+| Core utilization | 53% at the floorplan | 53.0% floorplan, 56.8% placed, 59.1% final | closure_fastroute_p (flow/utilization.py) |
 | Instances | about 31,000 | 38,601 at synthesis (38,496 standard cells without buffers and ties, 13 macros, 92 pads); 2,349 shared ties after placement | closure_rtl_k |
 | Die | at most 8,211,300 um2 | 3,020 x 2,700 um = 8,154,000 um2 | closure_rtl_k |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | signoff_k_full |
 | Coverage | 90% lines and branches | 99.2% lines, 98.4% branches | CI bench run |
-| Router markers | none | 349 after the ECO's route and its antenna round (320 of the 332 before the round inside macro outlines); 4 after detailed routing on run p | closure_route_n, closure_fastroute_p |
-| Antenna | none | 4 nets (ratios 217 to 221 against 200) | signoff_n_part |
-| Signal nets without wires | none | 0 of 52,025 (flow/route_opens.py) | closure_route_n |
-| DRC | clean | M2.b 10, TM1.b 6 on run k; the TM1.b straps are widened since (run n has no GDS) | signoff_k_full |
+| Router markers | none | 6 after the ECO's route and its antenna round (4 after detailed routing); 349 on run n with CUGR | closure_fastroute_p, closure_route_n |
+| Antenna | none | 2 nets (ratios 202 and 204 against 200) | signoff_p_part |
+| Signal nets without wires | none | 0 of 51,433 (flow/route_opens.py) | closure_fastroute_p |
+| DRC | clean | M2.b 10, TM1.b 6 on run k; the TM1.b straps are widened since (runs n and p have no GDS) | signoff_k_full |
 | RTL against the final netlist | pass | pass | signoff_k_full |
-| LVS | clean | 5 router shorts on run k (run n has no GDS) | signoff_k_full |
-| Scan shift, memory BIST on the final netlist | pass | SCAN PASS (1,033 cycles) on run n; BIST PASS (all 13 macros) on run k | closure_route_n, closure_rtl_k |
+| LVS | clean | 5 router shorts on run k (runs n and p have no GDS) | signoff_k_full |
+| Scan shift, memory BIST on the final netlist | pass | SCAN PASS (1,033 cycles) on run n; BIST PASS (all 13 macros) on run k; neither rerun on run p | closure_route_n, closure_rtl_k |
 
 Core rectangle (fixed at the RTL freeze): 2,346.72 um x 2,026.08 um, lower left at (336.48, 336.42) um. Die:
 3,020 um x 2,700 um.
@@ -105,12 +105,13 @@ FastRoute over blocked macros (4 markers after detailed routing on run p).
 
 Open (each stands in signoff/pending with its figure):
 
-- Setup -4.14 ns, electrical 164 slew and 19 capacitance misses, recovery -0.51 ns: the ECO estimates the nets it
-  changes from Steiner trees, and in the crowded gate map channel the routes came out two to three times longer, so
-  its hold buffers and the drivers before them carry up to 490 fF. The ECO needs a second round on the extraction of
-  its own route, or estimates that allow for the detours. Hold -0.15 ns at the fast corner on 33 bank inputs.
-- Run p (FastRoute) has its ECO and route running at this commit; its figures are not in this README. `make signoff`
-  on a clean checkout has not been run in one piece, and run n has no GDS, so drc and lvs figures are run k's.
+- Setup -0.73 ns (31 endpoints), 114 slew and 8 capacitance misses at the slow corner, hold -0.11 ns at the fast
+  corner on run p: the ECO estimates the nets it changes from Steiner trees, and around the gate map the routes came
+  out far longer (gate map registers drive up to 579 fF). The ECO needs a second round on the extraction of its own
+  route, or estimates that allow for the detours. On run n, routed with CUGR, the same gap reached -4.14 ns.
+- 6 router markers and 2 antenna nets on run p; sign-off's routing check on run p was still running at this commit.
+  `make signoff` on a clean checkout has not been run in one piece, and runs n and p have no GDS, so drc and lvs
+  figures are run k's.
 - The specification's clock targets are missed at clk_core (5.11 ns insertion, 2.21 ns skew) and clk_apb (1.13 ns
   skew), now that the clock report reads the extraction; the buffered clock trunk has not been built.
 - The IR maps before and after hot-spot fixes, and release 1.0, follow the closure (the drop on the grid is 0.30%
