@@ -112,8 +112,10 @@ Not run or not checked
   netlist (the scan shift simulation passed, 1,033 cycles).
 - The first ECO attempt on run n started the incremental global route after the repairs and left 392 nets without
   guides or wires; that database was set aside, and the flow now counts such nets (flow/route_opens.py).
-- Sign-off's routing check on run p was still running when this record was written; its router markers are the
-  ECO route's own (6). Run p's setup miss (-0.73 ns) runs from the gate map's map_word registers, which drive up to
+- Sign-off's routing check on run p found 4 shorts: three router shorts on Metal3 against the supply rails, and VDD
+  to VSS on TopMetal1 at (515.7, 283.9) um, where the VSS strap of pad apb_paddr_1 (515 to 535 um) overlaps a VDD
+  grid stripe (506.48 to 516.48 um). pdn.tcl places the straps without regard to the other net's stripes; run k's
+  power grid has the same overlap. Run p's setup miss (-0.73 ns) runs from the gate map's map_word registers, which drive up to
   579 fF after the route, to the event router.
 - The congestion picture (runs/groute_congestion_p.png) is drawn from a global route made again in the picture's
   own session. The macros show as full there because no layer below Metal5 has capacity over them.

@@ -37,7 +37,7 @@ run on it.
 | Die | at most 8,211,300 um2 | 3,020 x 2,700 um = 8,154,000 um2 | closure_rtl_k |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | signoff_k_full |
 | Coverage | 90% lines and branches | 99.2% lines, 98.4% branches | CI bench run |
-| Router markers | none | 6 after the ECO's route and its antenna round (4 after detailed routing); 349 on run n with CUGR | closure_fastroute_p, closure_route_n |
+| Router markers, shorts | none | 6 router markers after the ECO's route and its antenna round (4 after detailed routing; 349 on run n with CUGR); 4 shorts in sign-off's trace, one of them a pad strap over a grid stripe | closure_fastroute_p, signoff_p_part |
 | Antenna | none | 2 nets (ratios 202 and 204 against 200) | signoff_p_part |
 | Signal nets without wires | none | 0 of 51,433 (flow/route_opens.py) | closure_fastroute_p |
 | DRC | clean | M2.b 10, TM1.b 6 on run k; the TM1.b straps are widened since (runs n and p have no GDS) | signoff_k_full |
@@ -109,7 +109,9 @@ Open (each stands in signoff/pending with its figure):
   corner on run p: the ECO estimates the nets it changes from Steiner trees, and around the gate map the routes came
   out far longer (gate map registers drive up to 579 fF). The ECO needs a second round on the extraction of its own
   route, or estimates that allow for the detours. On run n, routed with CUGR, the same gap reached -4.14 ns.
-- 6 router markers and 2 antenna nets on run p; sign-off's routing check on run p was still running at this commit.
+- 4 shorts in sign-off's routing check on run p: three router shorts on Metal3 and one VDD to VSS on TopMetal1 where
+  the VSS strap of pad apb_paddr_1 overlaps a VDD grid stripe (pdn.tcl places the straps without regard to the other
+  net's stripes; run k has the same overlap). 2 antenna nets.
   `make signoff` on a clean checkout has not been run in one piece, and runs n and p have no GDS, so drc and lvs
   figures are run k's.
 - The specification's clock targets are missed at clk_core (5.11 ns insertion, 2.21 ns skew) and clk_apb (1.13 ns
