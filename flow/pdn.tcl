@@ -175,6 +175,48 @@ proc close_gaps {net layer x1 x2 y1 y2} {
   return [list $x1 $x2]
 }
 
+# A strap must also keep the layer's spacing from the other net's stripes:
+# on runs k and p the VSS strap of pad apb_paddr_1 (515 to 535 um) lay on
+# a VDD TopMetal1 stripe (506.48 to 516.48 um), a VDD to VSS short. A strap
+# that would come within the spacing of one is moved along its pad, to the
+# free position nearest its own, and the script stops if the pad has none.
+proc other_net_boxes {net layer y1 y2} {
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $layer || [$box yMax] <= $y1 || [$box yMin] >= $y2} {
+        continue
+      }
+      lappend boxes [list [$box xMin] [$box xMax]]
+    }
+  }
+  return $boxes
+}
+proc clear_position {other layer x width lo hi y1 y2} {
+  set spacing $::top_spacing($layer)
+  set boxes [other_net_boxes $other $layer $y1 $y2]
+  set step [expr {round(0.5 * $::dbu)}]
+  for {set d 0} {$d <= $hi - $lo} {incr d $step} {
+    foreach cand [list [expr {$x - $d}] [expr {$x + $d}]] {
+      if {$cand < $lo || $cand + $width > $hi} {
+        continue
+      }
+      set free 1
+      foreach box $boxes {
+        lassign $box bx1 bx2
+        if {$cand < $bx2 + $spacing && $cand + $width > $bx1 - $spacing} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        return $cand
+      }
+    }
+  }
+  return ""
+}
+
 set vdd_net [$block findNet VDD]
 set vss_net [$block findNet VSS]
 set grid_cut_boxes(VDD) [grid_cuts $vdd_net]
@@ -184,6 +226,7 @@ set vss_wire [odb::dbSWire_create $vss_net ROUTED]
 set strap [expr {round($pad_strap_width * $dbu)}]
 set core [$block getCoreArea]
 set pad_links 0
+set moved_straps 0
 
 foreach edge {north south} {
   lassign [ring_side $vdd_net $edge] vdd_ring_lo vdd_ring_hi
@@ -225,6 +268,17 @@ foreach edge {north south} {
     if {$vdd_x < $ring_x1 || $vss_x + $strap > $ring_x2} {
       continue
     }
+    set vdd_free [clear_position $vss_net $tm2 $vdd_x $strap [$box xMin] [$box xMax] {*}$vdd_strap]
+    set vss_free [clear_position $vdd_net $tm1 $vss_x $strap [$box xMin] [$box xMax] {*}$vss_strap]
+    if {$vdd_free eq "" || $vss_free eq ""} {
+      error "pdn: no strap position on pad [$inst getName] clear of the other net's stripes"
+    }
+    if {$vdd_free != $vdd_x || $vss_free != $vss_x} {
+      puts "pdn: straps of pad [$inst getName] moved by [expr {($vdd_free - $vdd_x) / double($dbu)}] (VDD) and [expr {($vss_free - $vss_x) / double($dbu)}] (VSS) um, clear of the other net"
+      incr moved_straps
+    }
+    set vdd_x $vdd_free
+    set vss_x $vss_free
     lassign [close_gaps $vdd_net $tm2 $vdd_x [expr {$vdd_x + $strap}] {*}$vdd_strap] vdd_x1 vdd_x2
     odb::dbSBox_create $vdd_wire $tm2 $vdd_x1 [lindex $vdd_strap 0] $vdd_x2 [lindex $vdd_strap 1] STRIPE
     via_array $vdd_wire $vdd_x [lindex $vdd_rail 0] [expr {$vdd_x + $strap}] [lindex $vdd_rail 1]
@@ -234,7 +288,7 @@ foreach edge {north south} {
     incr pad_links
   }
 }
-puts "pdn: $pad_links north and south pads joined to the ring"
+puts "pdn: $pad_links north and south pads joined to the ring, $moved_straps with straps moved"
 
 # ----------------------------------------------------------------------------
 # Checks
