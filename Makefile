@@ -158,9 +158,14 @@ $(B)/groute.stamp: $(B)/cts.odb FORCE
 $(B)/droute.stamp: $(B)/groute.odb FORCE
 	@$(STAMP) $@ $< flow/droute.tcl flow/views.tcl "$(CONFIG):Kit views,Routing"
 
-$(B)/eco.stamp: $(B)/route.odb $(B)/route.spef FORCE
-	@$(STAMP) $@ $(B)/route.odb $(B)/route_slow.spef $(B)/route_fast.spef $(SDC_ALL) flow/eco.tcl flow/eco_route.tcl flow/port_layer.tcl flow/extract.tcl flow/read_constraints.tcl flow/views.tcl \
-	  "$(CONFIG):Kit views,Synthesis,Placement,Clock tree,Routing,Routed ECO"
+ECO_FILES := $(SDC_ALL) flow/eco.tcl flow/eco_route.tcl flow/port_layer.tcl flow/extract.tcl flow/read_constraints.tcl flow/views.tcl \
+  "$(CONFIG):Kit views,Synthesis,Placement,Clock tree,Routing,Routed ECO"
+
+$(B)/eco1.stamp: $(B)/route.odb $(B)/route.spef FORCE
+	@$(STAMP) $@ $(B)/route.odb $(B)/route_slow.spef $(B)/route_fast.spef $(ECO_FILES)
+
+$(B)/eco2.stamp: $(B)/eco1.odb $(B)/eco1.spef FORCE
+	@$(STAMP) $@ $(B)/eco1.odb $(B)/eco1_slow.spef $(B)/eco1_fast.spef $(ECO_FILES)
 
 $(B)/final_timing.stamp: $(B)/final.odb $(B)/final.spef FORCE
 	@$(STAMP) $@ $< $(B)/final.spef $(SDC_ALL) flow/final_timing.tcl flow/parasitics.tcl flow/read_constraints.tcl \
@@ -191,13 +196,20 @@ $(B)/%.spef: $(B)/%.odb
 	STAGE=$* $(call TIMED,extract_$*) $(BACKEND) flow/extract.tcl > $(LOGS)/extract_$*.log 2>&1 \
 	  || { tail -20 $(LOGS)/extract_$*.log; exit 1; }
 
-# The ECO repairs the netlist in one session, and eco_route.tcl routes the
-# changed nets in the next and writes final.odb, final.def and final.v
-$(B)/final.odb: $(B)/eco.stamp
-	$(call TIMED,eco_main) $(BACKEND) flow/eco.tcl > $(LOGS)/eco_main.log 2>&1 \
-	  || { tail -20 $(LOGS)/eco_main.log; exit 1; }
-	$(call TIMED,eco_route) $(BACKEND) flow/eco_route.tcl > $(LOGS)/eco_route.log 2>&1 \
-	  || { tail -20 $(LOGS)/eco_route.log; exit 1; }
+# Each ECO round repairs the netlist in one session, and eco_route.tcl
+# routes the changed nets in the next. Round 1 works on the extraction of
+# the detailed route and writes eco1.odb, round 2 on the extraction of
+# round 1's route and writes final.odb, final.def and final.v.
+ECO_ROUND = ECO_ROUND=$(1) ECO_IN=$(2) ECO_OUT=$(3) $(call TIMED,eco$(1)_main) $(BACKEND) flow/eco.tcl \
+	  > $(LOGS)/eco$(1)_main.log 2>&1 || { tail -20 $(LOGS)/eco$(1)_main.log; exit 1; }; \
+	ECO_OUT=$(3) $(call TIMED,eco$(1)_route) $(BACKEND) flow/eco_route.tcl \
+	  > $(LOGS)/eco$(1)_route.log 2>&1 || { tail -20 $(LOGS)/eco$(1)_route.log; exit 1; }
+
+$(B)/eco1.odb: $(B)/eco1.stamp
+	$(call ECO_ROUND,1,route,eco1)
+
+$(B)/final.odb: $(B)/eco2.stamp
+	$(call ECO_ROUND,2,eco1,final)
 
 # Each mode and corner is timed in a session of its own
 $(B)/final_timing_%.rpt: $(B)/final_timing.stamp

@@ -6,6 +6,20 @@ source flow/config.tcl
 set build_dir  $::env(BUILD_DIR)
 set_thread_count $backend_thread_count
 
+# The ECO runs in rounds, each on the extraction of the route before it:
+# round 1 on the detailed route (route.odb), round 2 on round 1's own route.
+# Nets that a round changes are estimated from Steiner trees, and around
+# the gate map the ECO's routes of those nets came out up to five times
+# longer (net19207 of run p: 99 fF before the ECO, 512 fF after it), so
+# round 2 repairs what round 1's estimates missed.
+set eco_round $::env(ECO_ROUND)
+set eco_in    $::env(ECO_IN)
+set eco_out   $::env(ECO_OUT)
+if {$eco_round ni {1 2}} {
+  error "eco: ECO_ROUND must be 1 or 2, not $eco_round"
+}
+puts "eco: round $eco_round on $eco_in.odb, writing ${eco_out}_main.odb"
+
 # Both corners are repaired together. With both loaded, the divided result
 # clock takes the slow latency at the fast corner too, and hold repair
 # stopped on a miss of -2.44 ns that sign-off, one corner at a time, does
@@ -14,7 +28,7 @@ set_thread_count $backend_thread_count
 # on run k, and its incremental global route left guides that the router
 # could not follow (140,000 markers after three passes); one over every
 # endpoint broke setup at the slow corner by 2.1 ns on run e.
-read_db $build_dir/route.odb
+read_db $build_dir/$eco_in.odb
 source flow/views.tcl
 set sdc_file $::env(SDC_FILE)
 set ::clock_tree_built 1
@@ -35,7 +49,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # The extraction, each corner with its own capacitance scale, gives the
 # starting figures
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/route_$corner.spef
+  read_spef -corner $corner $build_dir/${eco_in}_$corner.spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -150,6 +164,49 @@ proc place_hold_buffers {} {
   puts "eco: $moved hold buffers moved among their loads"
 }
 
+# repair_timing -hold gives one buffer to every load that it delays, and on
+# run p one of them (hold27637) delayed a gate map register's load into the
+# event router by 1.8 ns, the worst setup path at -0.90 ns, along with the
+# load that needed it. A load that misses setup behind a hold buffer, and
+# keeps the hold margin without the buffer's fast-corner delay, goes back
+# to the buffer's input (-0.90 to -0.48 ns on that path).
+proc split_hold_loads {} {
+  set moved 0
+  foreach inst [$::block getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    set input  [$inst findITerm A]
+    set output [$inst findITerm X]
+    set in_net  [$input getNet]
+    set out_net [$output getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL"} {
+      continue
+    }
+    set loads [lmap iterm [$out_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] < 2} {
+      continue
+    }
+    set delay 0.0
+    foreach edge {rise fall} {
+      set d [expr {[get_property [sta_pin $output] arrival_min_$edge] - [get_property [sta_pin $input] arrival_min_$edge]}]
+      set delay [expr {max($delay, $d)}]
+    }
+    foreach load $loads {
+      set pin [sta_pin $load]
+      set setup [get_property $pin slack_max]
+      set hold  [get_property $pin slack_min]
+      if {$setup < 0 && $hold - $delay > $::hold_margin} {
+        $load disconnect
+        $load connect $in_net
+        incr moved
+      }
+    }
+  }
+  puts "eco: $moved setup-critical loads taken off hold buffers"
+  return $moved
+}
+
 proc estimate_changed_nets {} {
   set count 0
   foreach net [changed_nets] {
@@ -221,8 +278,11 @@ set branch_root [$block findInst clk_macro_root]
 if {[llength $macro_pins] == 0 || [llength $bank_pins] == 0 || $branch_root eq "NULL"} {
   error "eco: SRAM clock pins, bank registers or the SRAM branch root not found"
 }
+# Round 1 sets the lead on the detailed route, and later rounds keep it:
+# on run p's ECO route the lead read 1.008 ns, and one more delay cell in
+# round 2 took it to 0.172 ns and opened 637 hold misses at the SRAM inputs.
 set step_count 0
-for {set step 0} {$step < $macro_delay_limit} {incr step} {
+for {set step 0} {$eco_round == 1 && $step < $macro_delay_limit} {incr step} {
   set lead [expr {[mean_arrival $bank_pins] - [mean_arrival $macro_pins]}]
   puts [format "eco: SRAM clock lead %.3f ns against %.3f ns" $lead $macro_clock_lead]
   if {$lead - $macro_clock_lead < $macro_delay_step / 2.0} {
@@ -234,7 +294,7 @@ for {set step 0} {$step < $macro_delay_limit} {incr step} {
     -net [get_nets [string map {[ \\[ ] \\]} [plain_name [$root_input getNet]]]] \
     -load_pins [sta_pin $root_input] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name clk_macro_delay_$step -net_name clk_macro_delay_net_$step
+    -buffer_name clk_macro_delay_r${eco_round}_$step -net_name clk_macro_delay_net_r${eco_round}_$step
   # insert_buffer appends a number to the names it is given, so the new
   # net and cell are found through the root's input
   [$root_input getNet] setSigType CLOCK
@@ -278,7 +338,7 @@ dict for {name net} $slow_leaves {
   insert_buffer -buffer_cell $clock_leaf_buffer \
     -net [get_nets [string map {[ \\[ ] \\]} [plain_name $net]]] \
     -load_pins [lmap iterm $loads {sta_pin $iterm}] -location [list $x $y] \
-    -buffer_name clk_leaf_$leaf_count -net_name clk_leaf_net_$leaf_count
+    -buffer_name clk_leaf_r${eco_round}_$leaf_count -net_name clk_leaf_net_r${eco_round}_$leaf_count
   set buffer [[[lindex $loads 0] getNet] getFirstOutput]
   [[lindex $loads 0] getNet] setSigType CLOCK
   estimate_cell_nets [$buffer getInst]
@@ -296,10 +356,11 @@ puts "eco: $leaf_count clock leaves buffered"
 # clocks is left out of this session's repair (see above), and the delay
 # cells go in by count: two cost about 1.3 ns of the 6.2 ns or more of
 # setup slack that these outputs keep at the slow corner.
+# Round 1 inserts them; round 2 finds them in place and adds none.
 set core  [$block getCoreArea]
 set inset [expr {10 * $dbu}]
 set result_pads 0
-foreach inst [$block getInsts] {
+foreach inst [expr {$eco_round == 1 ? [$block getInsts] : {}}] {
   set name [plain_name $inst]
   if {![string match u_pad_res_* $name] || $name eq "u_pad_res_clk"} {
     continue
@@ -317,7 +378,7 @@ foreach inst [$block getInsts] {
   }
   incr result_pads
 }
-if {$result_pads != 10} {
+if {$eco_round == 1 && $result_pads != 10} {
   error "eco: expected 10 result output pads, found $result_pads"
 }
 
@@ -353,13 +414,17 @@ set_false_path -hold -to [get_clocks {clk_res clk_res_fwd}]
 set_input_delay -clock clk_apb -min 0.0 \
   [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 repair_timing -hold -hold_margin $hold_margin
+split_hold_loads
 place_hold_buffers
 estimate_changed_nets
 
-# Electrical misses that remain, then what hold that costs
+# Electrical misses that remain, setup again, then what hold that costs
 repair_design
 estimate_changed_nets
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+estimate_changed_nets
 repair_timing -hold -hold_margin $hold_margin
+split_hold_loads
 place_hold_buffers
 estimate_changed_nets
 report_worst_slack -max
@@ -413,4 +478,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-write_db $build_dir/eco_main.odb
+write_db $build_dir/${eco_out}_main.odb

@@ -5,10 +5,11 @@
 source flow/config.tcl
 set build_dir $::env(BUILD_DIR)
 set_thread_count $backend_thread_count
+set eco_out $::env(ECO_OUT)
 
 # Nets that kept their wires stay as they are; the others have their
 # global routes from the ECO session as guides
-read_db $build_dir/eco_main.odb
+read_db $build_dir/${eco_out}_main.odb
 source flow/views.tcl
 
 set_routing_layers -signal $route_layers -clock $clock_route_layers
@@ -18,15 +19,15 @@ global_connect
 check_placement -verbose
 
 detailed_route \
-  -output_drc $build_dir/eco_drc.rpt \
+  -output_drc $build_dir/${eco_out}_drc.rpt \
   -droute_end_iter $eco_route_passes \
   -verbose 1
 
 proc drc_count {} {
-  global build_dir
+  global build_dir eco_out
   set count 0
-  if {[file exists $build_dir/eco_drc.rpt]} {
-    set handle [open $build_dir/eco_drc.rpt]
+  if {[file exists $build_dir/${eco_out}_drc.rpt]} {
+    set handle [open $build_dir/${eco_out}_drc.rpt]
     set count [regexp -all -line {^\s*violation type:} [read $handle]]
     close $handle
   }
@@ -45,7 +46,7 @@ for {set round 0} {$round < $eco_antenna_rounds && $antenna_count > 0} {incr rou
   global_connect
   check_placement -verbose
   detailed_route \
-    -output_drc $build_dir/eco_drc.rpt \
+    -output_drc $build_dir/${eco_out}_drc.rpt \
     -droute_end_iter $eco_route_passes \
     -verbose 1
   set antenna_count [check_antennas]
@@ -57,6 +58,6 @@ for {set round 0} {$round < $eco_antenna_rounds && $antenna_count > 0} {incr rou
 source flow/port_layer.tcl
 puts "eco: [move_signal_ports [lindex $signal_layers end]] signal ports moved to [lindex $signal_layers end]"
 
-write_db      $build_dir/final.odb
-write_def     $build_dir/final.def
-write_verilog $build_dir/final.v
+write_db      $build_dir/$eco_out.odb
+write_def     $build_dir/$eco_out.def
+write_verilog $build_dir/$eco_out.v
