@@ -324,3 +324,6 @@ set wire_cap_scale {
 # run k's worst pin
 set clock_leaf_slew_slow     0.160
 set clock_leaf_buffer        sg13g2_buf_8
+
+# Driver of a routed net still over its limits after repair_design
+set long_net_buffer          sg13g2_buf_8
