@@ -516,6 +516,26 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+# Nets that the route before left in a router marker are routed again on
+# their old guides: three signal wires of run p's route crossed the Metal3
+# pads of the grid's via stacks and stayed shorted to VDD or VSS through
+# every later pass.
+set marker_report $build_dir/${eco_in}_drc.rpt
+if {![file exists $marker_report]} {
+  error "eco: no marker report $marker_report"
+}
+set handle [open $marker_report]
+set marker_nets 0
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [signal_net $net] && ![dict exists $touched $name]} {
+    dict set touched $name $net
+    incr marker_nets
+  }
+}
+close $handle
+puts "eco: $marker_nets nets of router markers to route again"
+
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
