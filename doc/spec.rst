@@ -947,7 +947,8 @@ virus_readout   Readout power case of `Power grid and IR drop`_
 reset_core      ``rst_n`` alone in mid-traffic, at its minimum length, in each cycle of an APB read and write
 reset_apb       ``apb_presetn`` alone, the same way
 reset_both      Both resets together
-mbist           BIST from the pin, from CMD.MBIST_START and from both, the fail map and the return through INIT
+mbist           BIST from the pin, from CMD.MBIST_START and from both, the fail map, the return through INIT and a
+                stuck cell planted in every bank
 review_wrap     Echoes near the period start, malformed times, coarse targets at lags 31..35
 review_peaks    An empty gate, a saturated window, the allocation tie pattern and fewer than 64 candidates
 same_word       Same-word hits one, two and three cycles apart, alternating halves, in every bank

@@ -57,8 +57,12 @@ corners = ["slow_1p08V_125C", "fast_1p32V_m40C"]
 # Macros
 # ----------------------------------------------------------------------------
 
+# The bank model wraps the PDK's core and adds the stuck cell that the mbist
+# run plants
 [[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/bank_macro_model.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"

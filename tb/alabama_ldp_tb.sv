@@ -1569,6 +1569,31 @@ module alabama_ldp_tb;
       check_no_second_run(PHASE_IDLE, "BIST during a fill");
       check_cleared_by_init("INIT after BIST during a fill");
 
+      // Stuck-at-0 cell planted in bit 0 of word 166 of every bank. March C- must find it in all 12
+      // banks and not in the gate map, and a fill must then read back with that bit cleared through
+      // the functional read path.
+      mbist_checking        = 1'b0;
+      macro_fault::address   = 9'd166;
+      macro_fault::stuck_low = 32'h0000_0001;
+      macro_fault::enable    = 1'b1;
+      start = $realtime;
+      reg_write(ADDR_CMD, CMD_MBIST_START);
+      wait_for_mbist_done(start, 2.0 * single_ns, "BIST with a stuck cell", run_ns);
+      if (mbist_fail !== 1'b1) fail("BIST with a stuck cell: mbist_fail is low");
+      reg_read(ADDR_STATUS, status);
+      if (status[5:4] != 2'b11)
+        fail($sformatf("BIST with a stuck cell: STATUS 0x%02h, expected MBIST_DONE and MBIST_FAIL", status));
+      reg_expect(ADDR_FAIL_MAP, 8'hFF, "BIST with a stuck cell");
+      reg_expect(ADDR_FAIL_MAP + 8'd1, 8'h0F, "BIST with a stuck cell");
+      clear_irq_status(IRQ_MBIST_DONE, "BIST with a stuck cell");
+      wait_for_phase(PHASE_IDLE, INIT_LIMIT_NS, "INIT after BIST with a stuck cell");
+      fill_banks("fill with a stuck cell");
+      for (int macro = 0; macro < 12; macro++) begin
+        mem_expect(macro, 166, 64'h0000_0000_AAAA_5554, "fill with a stuck cell");
+        mem_expect(macro, 167, 64'h0000_0000_5555_AAAA, "fill with a stuck cell");
+      end
+      macro_fault::enable = 1'b0;
+
       // A core reset takes mbist_done low
       mbist_checking = 1'b0;
       rst_n = 1'b0;
