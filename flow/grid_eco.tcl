@@ -1,0 +1,93 @@
+# ============================================================================
+# grid_eco.tcl: supply grid changes on the routed chip
+# ============================================================================
+
+source flow/config.tcl
+set build_dir $::env(BUILD_DIR)
+set grid_in   $::env(GRID_IN)
+set grid_out  $::env(GRID_OUT)
+set_thread_count $backend_thread_count
+
+read_db $build_dir/$grid_in.odb
+source flow/views.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Via stacks under router shorts
+# ----------------------------------------------------------------------------
+
+# Each rail reaches TopMetal1 through a 10 um wide via stack at every stripe
+# of its net, and its Metal2 and Metal3 pads lie across the routing tracks.
+# On runs p and q the router left three signal wires across such pads,
+# shorted to VDD or VSS through every pass and through two ECO routes that
+# rerouted the nets. The stack under each short is taken out, and its rail
+# keeps the stacks at the net's other stripes, 100 um away on either side.
+set marker_report $build_dir/${grid_in}_drc.rpt
+if {![file exists $marker_report]} {
+  error "grid eco: no marker report $marker_report"
+}
+set handle [open $marker_report]
+set report [read $handle]
+close $handle
+
+# A report can name one short twice, so the shapes are gathered first
+set supply_shorts 0
+set stack_shapes [dict create]
+foreach {match sources x1 y1 x2 y2} [regexp -all -inline \
+    {violation type: Short\s+srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
+  set supply ""
+  foreach name [regexp -all -inline {net:\S+} $sources] {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
+      set supply $net
+    }
+  }
+  if {$supply eq ""} {
+    continue
+  }
+  incr supply_shorts
+  set x [expr {round(($x1 + $x2) / 2.0 * $dbu)}]
+  set y [expr {round(($y1 + $y2) / 2.0 * $dbu)}]
+  set found 0
+  foreach swire [$supply getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box xMin] > $x || [$box xMax] < $x || [$box yMin] > $y || [$box yMax] < $y} {
+        continue
+      }
+      if {[$box isVia] || [$box getWireShapeType] eq "DRCFILL"} {
+        set centre_x [expr {round(([$box xMin] + [$box xMax]) / 2.0 / $dbu)}]
+        set centre_y [expr {round(([$box yMin] + [$box yMax]) / 2.0 / $dbu)}]
+        dict set stack_shapes $box [list [$supply getName] $centre_x $centre_y]
+        incr found
+      }
+    }
+  }
+  if {$found == 0} {
+    error "grid eco: no via stack of [$supply getName] under the short at ($x1, $y1)"
+  }
+}
+set stacks [dict create]
+dict for {box place} $stack_shapes {
+  dict incr stacks $place
+  odb::dbSBox_destroy $box
+}
+dict for {place count} $stacks {
+  lassign $place net x y
+  puts "grid eco: $net via stack of $count shapes removed at ($x, $y) um"
+}
+set removed_stacks [dict size $stacks]
+puts "grid eco: $supply_shorts router shorts to a supply, $removed_stacks via stacks removed"
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -dont_require_terminals
+}
+
+write_db      $build_dir/$grid_out.odb
+write_def     $build_dir/$grid_out.def
+write_verilog $build_dir/$grid_out.v
