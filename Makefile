@@ -167,8 +167,8 @@ $(B)/eco1.stamp: $(B)/route.odb $(B)/route.spef FORCE
 $(B)/eco2.stamp: $(B)/eco1.odb $(B)/eco1.spef FORCE
 	@$(STAMP) $@ $(B)/eco1.odb $(B)/eco1_slow.spef $(B)/eco1_fast.spef $(ECO_FILES)
 
-$(B)/grid_eco.stamp: $(B)/eco2.odb FORCE
-	@$(STAMP) $@ $< $(B)/eco2_drc.rpt flow/grid_eco.tcl flow/views.tcl "$(CONFIG):Kit views,Power grid"
+$(B)/final_fixes.stamp: $(B)/eco2.odb FORCE
+	@$(STAMP) $@ $< $(B)/eco2_drc.rpt flow/final_fixes.tcl flow/views.tcl "$(CONFIG):Kit views,Power grid"
 
 $(B)/final_timing.stamp: $(B)/final.odb $(B)/final.spef FORCE
 	@$(STAMP) $@ $< $(B)/final.spef $(SDC_ALL) flow/final_timing.tcl flow/parasitics.tcl flow/read_constraints.tcl \
@@ -202,7 +202,7 @@ $(B)/%.spef: $(B)/%.odb
 # Each ECO round repairs the netlist in one session, and eco_route.tcl
 # routes the changed nets in the next. Round 1 works on the extraction of
 # the detailed route and writes eco1.odb, round 2 on the extraction of
-# round 1's route and writes eco2.odb. The grid changes then write
+# round 1's route and writes eco2.odb. final_fixes.tcl then writes
 # final.odb, final.def and final.v.
 ECO_ROUND = ECO_ROUND=$(1) ECO_IN=$(2) ECO_OUT=$(3) $(call TIMED,eco$(1)_main) $(BACKEND) flow/eco.tcl \
 	  > $(LOGS)/eco$(1)_main.log 2>&1 || { tail -20 $(LOGS)/eco$(1)_main.log; exit 1; }; \
@@ -215,9 +215,9 @@ $(B)/eco1.odb: $(B)/eco1.stamp
 $(B)/eco2.odb: $(B)/eco2.stamp
 	$(call ECO_ROUND,2,eco1,eco2)
 
-$(B)/final.odb: $(B)/grid_eco.stamp
-	GRID_IN=eco2 GRID_OUT=final $(call TIMED,grid_eco) $(BACKEND) flow/grid_eco.tcl > $(LOGS)/grid_eco.log 2>&1 \
-	  || { tail -20 $(LOGS)/grid_eco.log; exit 1; }
+$(B)/final.odb: $(B)/final_fixes.stamp
+	FIX_IN=eco2 FIX_OUT=final $(call TIMED,final_fixes) $(BACKEND) flow/final_fixes.tcl > $(LOGS)/final_fixes.log 2>&1 \
+	  || { tail -20 $(LOGS)/final_fixes.log; exit 1; }
 
 # Each mode and corner is timed in a session of its own
 $(B)/final_timing_%.rpt: $(B)/final_timing.stamp

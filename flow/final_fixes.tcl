@@ -1,14 +1,14 @@
 # ============================================================================
-# grid_eco.tcl: supply grid changes on the routed chip
+# final_fixes.tcl: grid and name fixes on the routed chip
 # ============================================================================
 
 source flow/config.tcl
 set build_dir $::env(BUILD_DIR)
-set grid_in   $::env(GRID_IN)
-set grid_out  $::env(GRID_OUT)
+set fix_in    $::env(FIX_IN)
+set fix_out   $::env(FIX_OUT)
 set_thread_count $backend_thread_count
 
-read_db $build_dir/$grid_in.odb
+read_db $build_dir/$fix_in.odb
 source flow/views.tcl
 
 set block [ord::get_db_block]
@@ -24,9 +24,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # shorted to VDD or VSS through every pass and through two ECO routes that
 # rerouted the nets. The stack under each short is taken out, and its rail
 # keeps the stacks at the net's other stripes, 100 um away on either side.
-set marker_report $build_dir/${grid_in}_drc.rpt
+set marker_report $build_dir/${fix_in}_drc.rpt
 if {![file exists $marker_report]} {
-  error "grid eco: no marker report $marker_report"
+  error "final fixes: no marker report $marker_report"
 }
 set handle [open $marker_report]
 set report [read $handle]
@@ -65,7 +65,7 @@ foreach {match sources x1 y1 x2 y2} [regexp -all -inline \
     }
   }
   if {$found == 0} {
-    error "grid eco: no via stack of [$supply getName] under the short at ($x1, $y1)"
+    error "final fixes: no via stack of [$supply getName] under the short at ($x1, $y1)"
   }
 }
 set stacks [dict create]
@@ -75,10 +75,33 @@ dict for {box place} $stack_shapes {
 }
 dict for {place count} $stacks {
   lassign $place net x y
-  puts "grid eco: $net via stack of $count shapes removed at ($x, $y) um"
+  puts "final fixes: $net via stack of $count shapes removed at ($x, $y) um"
 }
 set removed_stacks [dict size $stacks]
-puts "grid eco: $supply_shorts router shorts to a supply, $removed_stacks via stacks removed"
+puts "final fixes: $supply_shorts router shorts to a supply, $removed_stacks via stacks removed"
+
+# ----------------------------------------------------------------------------
+# Instance names
+# ----------------------------------------------------------------------------
+
+# insert_buffer numbers its cell and its net from one counter, so with one
+# prefix for both the ECO gave some buffers the name of another buffer's
+# net. Sign-off's SPEF then left those nets without parasitics (21 nets of
+# run p's round-2 test). Such a cell takes a suffix.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] eq "NULL"} {
+    continue
+  }
+  set new_name ${name}_cell
+  if {[$block findInst $new_name] ne "NULL" || [$block findNet $new_name] ne "NULL"} {
+    error "final fixes: $new_name is taken"
+  }
+  $inst rename $new_name
+  incr renamed
+}
+puts "final fixes: $renamed cells renamed apart from nets"
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -88,6 +111,6 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -dont_require_terminals
 }
 
-write_db      $build_dir/$grid_out.odb
-write_def     $build_dir/$grid_out.def
-write_verilog $build_dir/$grid_out.v
+write_db      $build_dir/$fix_out.odb
+write_def     $build_dir/$fix_out.def
+write_verilog $build_dir/$fix_out.v
