@@ -1,5 +1,5 @@
 # ============================================================================
-# ir_map.py: IR drop map of each core rail as a PNG
+# ir_map.py: IR drop maps of the core rails as PNG
 # ============================================================================
 
 import argparse
@@ -13,6 +13,8 @@ import zlib
 
 PIXEL_UM = 4.0
 TEXT_SCALE = 2
+LINE_HEIGHT = 22
+MARGIN = 20
 BACKGROUND = (255, 255, 255)
 EMPTY = (225, 225, 225)
 INK = (0, 0, 0)
@@ -63,23 +65,32 @@ def read_drops(path):
 
 
 def drop_item(report, net):
-    """Share, bar and millivolts of a rail, as the ir check reports them."""
+    """Share, bar, millivolts, instance and place of a rail's worst drop, as the ir check reports them."""
     for item in report["checks"]["ir"].get("items") or []:
         if item["name"] == f"drop/{net}":
-            found = re.match(r"([-\d.e+]+) % \(at most ([\d.e+]+)\), ([-\d.e+]+) mV at (\S+)", item["text"])
+            found = re.match(r"([-\d.e+]+) % \(at most ([\d.e+]+)\), ([-\d.e+]+) mV at (\S+)"
+                             r"(?: \(([-\d.e+]+), ([-\d.e+]+)\))?", item["text"])
             if not found:
                 fail(f"cannot read the drop of {net}: {item['text']}")
-            return float(found.group(1)), float(found.group(2)), float(found.group(3)), found.group(4)
+            place = (float(found.group(5)), float(found.group(6))) if found.group(5) else None
+            return float(found.group(1)), float(found.group(2)), float(found.group(3)), found.group(4), place
     fail(f"the ir check reports no drop for {net}")
 
 
-def setup_wns(report):
-    """The run's setup slack: a figure of the whole run, else of its slack check."""
-    value = report.get("figures", {}).get("setup_slack_ns")
+def slack(report, kind):
+    """Setup or hold WNS: a figure of the whole run, else of its slack check."""
+    name = f"{kind}_slack_ns"
+    value = report.get("figures", {}).get(name)
     if value is None:
-        value = report.get("checks", {}).get("slack", {}).get("figures", {}).get("setup_slack_ns")
+        value = report.get("checks", {}).get("slack", {}).get("figures", {}).get(name)
     value = value["value"] if isinstance(value, dict) else value
     return value if isinstance(value, (int, float)) else None
+
+
+def database(report):
+    """The database that the run judged, as its report lists it."""
+    found = sorted(path for path in report.get("inputs", {}) if path.endswith((".odb", ".def")))
+    return found[0] if found else "no database listed"
 
 
 # ----------------------------------------------------------------------------
@@ -211,12 +222,12 @@ def write_png(path, image):
 
 
 # ----------------------------------------------------------------------------
-# Rails
+# Runs
 # ----------------------------------------------------------------------------
 
 def read_rail(report, folder, net):
     """Report figures of one rail and the drop at each of its pins."""
-    share, bar_pct, millivolts, place = drop_item(report, net)
+    share, bar_pct, millivolts, instance, place = drop_item(report, net)
     if share <= 0:
         fail(f"the ir check gives {net} a drop of {share} %")
     supply = millivolts / share * 100 / 1e3
@@ -234,15 +245,55 @@ def read_rail(report, folder, net):
     worst = max(point[2] for point in points)
     if abs(1e3 * worst - millivolts) > 0.01 * millivolts + 0.01:
         fail(f"{name} gives {1e3 * worst:.3f} mV at worst, the report {millivolts:.3f} mV")
-    return {"share": share, "bar": bar_pct, "millivolts": millivolts, "place": place, "supply": supply,
-            "points": points}
+    if place is None:
+        place = next((x, y) for x, y, drop in points if drop == worst)
+    return {"net": net, "share": share, "bar": bar_pct, "millivolts": millivolts, "instance": instance,
+            "place": place, "supply": supply, "points": points}
+
+
+def read_run(folder, timing_path, name):
+    """Both rails of a sign-off run with an ir check, and the WNS of its timing."""
+    report_path = os.path.join(folder, "report.json")
+    report = read_json(report_path)
+    if "ir" not in report.get("checks", {}):
+        fail(f"{report_path} has no ir check")
+    timing = read_json(timing_path) if timing_path else report
+    setup = slack(timing, "setup")
+    hold = slack(timing, "hold")
+    if setup is None or hold is None:
+        fail(f"{timing_path or report_path} holds no setup_slack_ns and hold_slack_ns")
+
+    ir_folder = os.path.join(folder, "ir")
+    if not os.path.isdir(ir_folder):
+        fail(f"no ir folder {ir_folder}")
+    rails = {net: read_rail(report, ir_folder, net) for net in RAILS}
+    worse = max(rails, key=lambda net: rails[net]["share"])
+    timing_name = os.path.basename(os.path.dirname(os.path.abspath(timing_path))) if timing_path else None
+    return {"name": name or os.path.basename(os.path.normpath(folder)), "database": database(report),
+            "rails": rails, "worse": worse, "setup": setup, "hold": hold, "timing_name": timing_name}
+
+
+def run_lines(run, shown):
+    """Text under a map: the run, both rails at the virus power and scaled, and the WNS."""
+    lines = [f"{run['name']}: {run['database']}", f"map: {shown}, the worse rail" if shown == run["worse"]
+             else f"map: {shown}; {run['worse']} is the worse rail"]
+    for net in RAILS:
+        rail = run["rails"][net]
+        lines.append(f"{net} {rail['millivolts']:5.2f} mV {rail['share']:.3f} %, x{POWER_SCALE:g} "
+                     f"{POWER_SCALE * rail['share']:.3f} % (limit {POWER_SCALE * rail['bar']:.2f} %)")
+    rail = run["rails"][shown]
+    lines.append(f"worst at {rail['instance']} ({rail['place'][0]:.1f}, {rail['place'][1]:.1f})")
+    source = f" ({run['timing_name']})" if run["timing_name"] else ""
+    lines.append(f"WNS setup {run['setup']:+.3f} ns, hold {run['hold']:+.3f} ns{source}")
+    return lines
 
 
 # ----------------------------------------------------------------------------
 # Map
 # ----------------------------------------------------------------------------
 
-def draw_map(path, title, net, rail, wns, worse):
+def draw_map(rail, top_volts, lines):
+    """Image of one rail: worst drop per pixel on a scale from 0 to top_volts, then the text."""
     points = rail["points"]
     bar_volts = rail["bar"] / 100 * rail["supply"]
 
@@ -261,81 +312,100 @@ def draw_map(path, title, net, rail, wns, worse):
             if 0 <= key[0] < columns and 0 <= key[1] < rows:
                 cells[key] = max(cells.get(key, 0.0), drop)
 
-    lines = [
-        title,
-        f"{net}{', the worse rail' if worse else ''}, at the virus power:",
-        f"  worst drop {rail['millivolts']:.2f} mV = {rail['share']:.2f} % of {rail['supply']:.2f} V, "
-        f"bar {rail['bar']:.2f} %",
-        f"at {POWER_SCALE:g} times the virus power:",
-        f"  worst drop {POWER_SCALE * rail['millivolts']:.2f} mV = {POWER_SCALE * rail['share']:.2f} %, "
-        f"limit {POWER_SCALE * rail['bar']:.2f} %",
-        f"setup WNS {wns:+.3f} ns",
-    ]
-    margin = 20
-    legend = 240
-    line_height = 22
-    text_height = len(lines) * line_height + 20
-    width = max(columns + 2 * margin + legend, 2 * margin + max(len(line) for line in lines) * 6 * TEXT_SCALE)
-    image = [[BACKGROUND] * width for _ in range(rows + 2 * margin + text_height)]
-    fill(image, margin, margin, columns, rows, EMPTY)
+    text_height = len(lines) * LINE_HEIGHT + 20
+    width = max(columns + 2 * MARGIN, 2 * MARGIN + max(len(line) for line in lines) * 6 * TEXT_SCALE)
+    image = [[BACKGROUND] * width for _ in range(rows + 2 * MARGIN + text_height)]
+    fill(image, MARGIN, MARGIN, columns, rows, EMPTY)
     for (column, row), drop in cells.items():
-        colour = OVER_BAR if drop > bar_volts else heat(drop / bar_volts)
-        image[margin + row][margin + column] = colour
+        colour = OVER_BAR if drop > bar_volts else heat(drop / top_volts)
+        image[MARGIN + row][MARGIN + column] = colour
 
-    # Scale from 0 to the bar, also read at the scaled power
-    scale_x = margin + columns + 30
-    for step in range(rows):
-        fraction = 1.0 - step / max(rows - 1, 1)
-        fill(image, scale_x, margin + step, 24, 1, heat(fraction))
-    fill(image, scale_x, margin - 14, 24, 10, OVER_BAR)
-    draw_text(image, scale_x + 30, margin - 16, "over")
-    draw_text(image, scale_x + 30, margin + 4, f"{1e3 * bar_volts:.1f} mV")
-    draw_text(image, scale_x + 30, margin + 24, f"x{POWER_SCALE:g}: {POWER_SCALE * 1e3 * bar_volts:.1f} mV")
-    draw_text(image, scale_x + 30, margin + rows - 14, "0 mV")
-
-    text_y = margin + rows + 16
+    # Square round the worst pin
+    column = MARGIN + int((rail["place"][0] - x_low) / PIXEL_UM)
+    row = MARGIN + rows - 1 - int((rail["place"][1] - y_low) / PIXEL_UM)
+    for half in (12, 13):
+        fill(image, column - half, row - half, 2 * half + 1, 1, INK)
+        fill(image, column - half, row + half, 2 * half + 1, 1, INK)
+        fill(image, column - half, row - half, 1, 2 * half + 1, INK)
+        fill(image, column + half, row - half, 1, 2 * half + 1, INK)
+    text_y = MARGIN + rows + 16
     for index, line in enumerate(lines):
-        draw_text(image, margin, text_y + index * line_height, line)
-    write_png(path, image)
+        draw_text(image, MARGIN, text_y + index * LINE_HEIGHT, line)
+    return image, rows
+
+
+def draw_scale(height, rows, top_volts, bar_volts):
+    """Colour scale from 0 to top_volts beside a map of so many rows, with the bar and its scaled value."""
+    lines = ["over the bar", f"bar {1e3 * bar_volts:.1f} mV",
+             f"x{POWER_SCALE:g}: {POWER_SCALE * 1e3 * bar_volts:.1f} mV"]
+    width = 60 + max(len(line) for line in lines) * 6 * TEXT_SCALE + MARGIN
+    image = [[BACKGROUND] * width for _ in range(height)]
+    for step in range(rows):
+        fill(image, 0, MARGIN + step, 24, 1, heat(1.0 - step / max(rows - 1, 1)))
+    draw_text(image, 30, MARGIN, f"{1e3 * top_volts:.2f} mV")
+    draw_text(image, 30, MARGIN + rows - 14, "0 mV")
+    fill(image, 30, MARGIN + rows // 2 + 2, 24, 10, OVER_BAR)
+    for index, line in enumerate(lines):
+        draw_text(image, 60, MARGIN + rows // 2 + index * LINE_HEIGHT, line)
+    return image
+
+
+def side_by_side(images):
+    height = max(len(image) for image in images)
+    rows = []
+    for row in range(height):
+        line = []
+        for image in images:
+            width = len(image[0])
+            line.extend(image[row] if row < len(image) else [BACKGROUND] * width)
+        rows.append(line)
+    return rows
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("run", help="out folder of a signoff run with power and ir")
-    parser.add_argument("png", help="picture path; each rail's map gets the rail name added (ir_map_VDD.png)")
-    parser.add_argument("--timing", help="report.json that holds the setup slack, if not the run's own")
-    parser.add_argument("--name", help="run name in the title; default: the run folder's name")
+    parser.add_argument("png", help="picture path; without --before each rail's map gets the rail name added "
+                                    "(ir_map_VDD.png)")
+    parser.add_argument("--timing", help="report.json that holds the setup and hold WNS, if not the run's own")
+    parser.add_argument("--name", help="run name under the map; default: the run folder's name")
+    parser.add_argument("--before", help="out folder of the run before the fixes: one picture then shows the "
+                                         "worse rail of each run side by side, on one scale")
+    parser.add_argument("--before-timing", help="report.json with the WNS of the run before the fixes")
+    parser.add_argument("--before-name", help="name of the run before the fixes")
     args = parser.parse_args()
 
-    report_path = os.path.join(args.run, "report.json")
-    report = read_json(report_path)
-    if "ir" not in report.get("checks", {}):
-        fail(f"{report_path} has no ir check")
-    timing = read_json(args.timing) if args.timing else report
-    wns = setup_wns(timing)
-    if wns is None:
-        fail(f"{args.timing or report_path} holds no setup_slack_ns")
+    after = read_run(args.run, args.timing, args.name)
+    runs = [read_run(args.before, args.before_timing, args.before_name), after] if args.before else [after]
+    for run in runs:
+        for net, rail in run["rails"].items():
+            print(f"{run['name']:<16} {net:<4} {len(rail['points']):>7} pins  {rail['millivolts']:6.2f} mV  "
+                  f"{rail['share']:6.3f} % of {rail['supply']:.2f} V  x{POWER_SCALE:g} "
+                  f"{POWER_SCALE * rail['share']:6.3f} % (limit {POWER_SCALE * rail['bar']:.2f} %)  "
+                  f"at {rail['instance']} ({rail['place'][0]:.1f}, {rail['place'][1]:.1f})")
+        print(f"{run['name']:<16} WNS setup {run['setup']:+.3f} ns, hold {run['hold']:+.3f} ns")
 
-    folder = os.path.join(args.run, "ir")
-    if not os.path.isdir(folder):
-        fail(f"no ir folder {folder}")
-    rails = {}
-    for net in RAILS:
-        rail = read_rail(report, folder, net)
-        rails[net] = rail
-        print(f"{net:<6} {len(rail['points']):>7} pins  {rail['millivolts']:7.2f} mV  {rail['share']:5.2f} % of "
-              f"{rail['supply']:.2f} V  bar {rail['bar']:.2f} %  x{POWER_SCALE:g} {POWER_SCALE * rail['share']:.2f} %  "
-              f"at {rail['place']}")
-    worse = max(rails, key=lambda net: rails[net]["share"])
-
-    title = args.name or os.path.basename(os.path.normpath(args.run))
     stem = args.png[:-len(".png")] if args.png.endswith(".png") else args.png
-    for net, rail in rails.items():
-        path = f"{stem}_{net}.png"
-        draw_map(path, title, net, rail, wns, net == worse)
-        print(f"{net} map in {path}")
-    print(f"{worse} is the worse rail: {rails[worse]['millivolts']:.2f} mV, {rails[worse]['share']:.2f} % against "
-          f"{rails[worse]['bar']:.2f} %; setup WNS {wns:+.3f} ns")
+    if args.before:
+        shown = [(run, run["rails"][run["worse"]]) for run in runs]
+        pictures = [(args.png, shown)]
+    else:
+        pictures = [(f"{stem}_{net}.png", [(after, rail)]) for net, rail in after["rails"].items()]
+    for path, maps in pictures:
+        top = max(rail["millivolts"] for _, rail in maps) / 1e3
+        drawn = [draw_map(rail, top, run_lines(run, rail["net"])) for run, rail in maps]
+        images = [image for image, _ in drawn]
+        bar = maps[0][1]["bar"] / 100 * maps[0][1]["supply"]
+        images.append(draw_scale(max(len(image) for image in images), drawn[0][1], top, bar))
+        write_png(path, side_by_side(images))
+        print(f"{' and '.join(run['name'] + ' ' + rail['net'] for run, rail in maps)} in {path}")
+
+    if args.before:
+        before = runs[0]
+        for net in RAILS:
+            old = before["rails"][net]["millivolts"]
+            new = after["rails"][net]["millivolts"]
+            print(f"{net}: {old:.2f} mV before, {new:.2f} mV after ({100 * (new - old) / old:+.1f} %)")
 
 
 if __name__ == "__main__":
