@@ -247,29 +247,34 @@ foreach {net_name other} {VDD VSS VSS VDD} {
   set sides [lsort -integer -index 0 $ring($net_name,$tm1)]
   set west_ring [lindex $sides 0]
   set east_ring [lindex $sides 1]
-  set links 0
-  set blocked 0
+  foreach side {west east} {
+    set links($side) 0
+    set short($side) 0
+  }
   foreach stripe $stripes($net_name,$tm2) {
     lassign $stripe x1 y1 x2 y2
     set candidates {}
     if {$x1 > [lindex $west_ring 2]} {
-      lappend candidates [list [lindex $west_ring 0] $y1 [expr {$x1 + $grid_width($tm1)}] $y2]
+      lappend candidates west [list [lindex $west_ring 0] $y1 [expr {$x1 + $grid_width($tm1)}] $y2]
     }
     if {$x2 < [lindex $east_ring 0]} {
-      lappend candidates [list [expr {$x2 - $grid_width($tm1)}] $y1 [lindex $east_ring 2] $y2]
+      lappend candidates east [list [expr {$x2 - $grid_width($tm1)}] $y1 [lindex $east_ring 2] $y2]
     }
-    foreach link $candidates {
+    foreach {side link} $candidates {
       lassign $link lx1 ly1 lx2 ly2
       set spans [free_spans $tm2 $other {*}$link]
       if {[llength $spans] == 1 && [lindex $spans 0] eq [list $lx1 $lx2]} {
         add_shape $net_name $tm2 $link
-        incr links
+        incr links($side)
       } else {
-        incr blocked
+        incr short($side)
       }
     }
   }
-  puts "ir_eco: $net_name TopMetal2: $links stripes carried on to the ring, $blocked left short by the other net"
+  foreach side {west east} {
+    puts "ir_eco: $net_name TopMetal2: $links($side) stripes carried on to the $side ring,\
+      $short($side) left short by the other net"
+  }
 }
 
 # ----------------------------------------------------------------------------
