@@ -87,10 +87,18 @@ def slack(report, kind):
     return value if isinstance(value, (int, float)) else None
 
 
-def database(report):
-    """The database that the run judged, as its report lists it."""
+def database(report, folder):
+    """The database that the run judged: from the report's inputs, which hold only files inside the project,
+    else from the run's layout export script."""
     found = sorted(path for path in report.get("inputs", {}) if path.endswith((".odb", ".def")))
-    return found[0] if found else "no database listed"
+    if found:
+        return found[0]
+    script = os.path.join(folder, "layout", "export.tcl")
+    if os.path.isfile(script):
+        found = re.search(r'set ::so::odb "([^"]+)"', open(script).read())
+        if found:
+            return found.group(1)
+    return "database not listed"
 
 
 # ----------------------------------------------------------------------------
@@ -269,7 +277,7 @@ def read_run(folder, timing_path, name):
     rails = {net: read_rail(report, ir_folder, net) for net in RAILS}
     worse = max(rails, key=lambda net: rails[net]["share"])
     timing_name = os.path.basename(os.path.dirname(os.path.abspath(timing_path))) if timing_path else None
-    return {"name": name or os.path.basename(os.path.normpath(folder)), "database": database(report),
+    return {"name": name or os.path.basename(os.path.normpath(folder)), "database": database(report, folder),
             "rails": rails, "worse": worse, "setup": setup, "hold": hold, "timing_name": timing_name}
 
 
