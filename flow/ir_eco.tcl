@@ -188,9 +188,13 @@ foreach net_name {VDD VSS} {
 
 # Each grid stripe gets a wider copy over its own length, centred on it.
 # Inside the core nothing but the grid uses the top metals, so a copy cut
-# short there means a shape that the script does not expect.
+# short there means a shape that the script does not expect. A layer whose
+# ECO width is not above the grid's keeps its stripes.
 foreach {net_name other} {VDD VSS VSS VDD} {
   foreach layer [list $tm1 $tm2] {
+    if {$new_width($layer) <= $grid_width($layer)} {
+      continue
+    }
     set half [expr {$new_width($layer) / 2}]
     set clipped 0
     foreach stripe $stripes($net_name,$layer) {
