@@ -1,0 +1,198 @@
+IR hot spot: top-metal grid widened on the routed database
+===========================================================
+
+The core grid is a mesh of 10 um stripes at a pitch of 100 um per net,
+vertical on TopMetal1 and horizontal on TopMetal2, joined to a core ring on
+both layers. Metal1 rails reach TopMetal1 through a via stack wherever a
+TopMetal1 stripe of their net crosses them. The supply enters at six pad
+straps per net, four on the north edge and two on the west edge, as
+[power.sources] of the sign-off configuration lists them. Run k passes the
+static IR check with a wide margin (VDD 0.297%, VSS 0.218%, bar 1.6%), and
+this record finds its hot spot, names the cause and fixes it with an ECO
+on run p's routed database.
+
+1. Hot spot on run k
+--------------------
+
+Sign-off's ir check on run k (signoff_k_ir, 78.7 mW on virus_events)
+reports the worst drop of both rails at the same cell in the channel
+between fine banks 4 and 5:
+
+.. code-block:: text
+
+   drop/VSS  0.21758 % (at most 1.6), 2.61 mV at clk_split_125666 (989.717, 1372.44)
+   drop/VDD  0.297 % (at most 1.6), 3.56 mV at clk_split_125666 (989.717, 1375.47)
+
+The map is a broad gradient rather than a peak. The mean drop over all
+194,871 VDD pins is 2.42 mV (median 2.57 mV), and a second spot of 3.54 mV
+lies 900 um away in the channel of coarse bank 2 at (1752, 688) um. The
+channel rows are 0.1 to 0.7 mV worse than the macro pins beside them.
+
+Node voltages on every layer were rebuilt from the check's own files: the
+pin voltages (ir/VDD.voltage.csv) fix the Metal1 nodes, the sources fix
+the pad straps, and the resistor network that OpenROAD writes for the grid
+(write_pg_spice, with sign-off's layer resistances) gives the rest by
+Kirchhoff's current law. The rebuilt voltages reproduce the check's segment
+currents (ir/VDD.current.csv) to 0.2% (median over segments above 10 uA).
+The table splits the worst VDD drop along its path.
+
+==============================================  ========  =======
+Part of the path                                Drop      Share
+==============================================  ========  =======
+Pad straps, ring and mesh to TopMetal1 at       2.81 mV   79%
+(1011.5, 1375.9) um, above the nearest stack
+Via stack to Metal1 (4 x 24 cuts and 11         0.41 mV   12%
+TopVia1 cuts, 0.10 mA)
+Metal1 rail, 22 um to the pin                   0.34 mV   9%
+Total at clk_split_125666                       3.56 mV   100%
+==============================================  ========  =======
+
+The cell's own current (sg13g2_buf_8, 0.121 mW, about 0.1 mA) causes most
+of the local 0.75 mV, which places the worst point on this row. The other
+2.81 mV is already on the top metals.
+
+2. Cause
+--------
+
+The drop is the far end of the gradient across the TopMetal1 and TopMetal2
+mesh. The TopMetal1 stripe at x = 1011.5 um falls steadily from the north
+ring towards the south, with no step at the spot.
+
+=================  ========================
+TopMetal1 node     Drop
+=================  ========================
+(1011.5, 2418)     0.54 mV, at the north ring
+(1011.5, 2013)     1.77 mV
+(1011.5, 1644)     2.44 mV
+(1011.5, 1376)     2.81 mV, above the spot
+(1011.5, 733)      3.08 mV
+=================  ========================
+
+Most of the current comes from the north. The four north pads deliver
+5.5, 10.4, 10.8 and 15.2 mA and the two west pads 12.4 and 5.2 mA (59.5 mA
+in all). The west pads reach the mesh poorly, because pdngen ends 19 of
+the 20 VDD TopMetal2 stripes at the first TopMetal1 stripe (x = 406.5 um)
+instead of the ring. On the east side 17 end at the last one (x = 2616.5
+um). At y = 1307 um
+the west ring stands at 1.13 mV and the first TopMetal1 stripe beside it at
+2.51 mV. For VSS, 10 of 21 stripes reach the west ring.
+
+A stripe of 10 um on a pitch of 100 um gives each layer a sheet resistance
+of 0.21 ohm/sq (TopMetal1) and 0.145 ohm/sq (TopMetal2) per net, and about
+2.3 mV of the drop builds up over the 1,000 um from the north ring to the
+macro field. The cause is therefore global, and a fix on the top metals
+can reach most of it. The local 0.75 mV in the stack and the rail lies
+below TopMetal1 and stays (see section 5).
+
+3. ECO on the routed database
+-----------------------------
+
+flow/ir_eco.tcl reads a routed database and adds shapes on TopMetal1 and
+TopMetal2 only, since signals use Metal1 to Metal5. Its steps are listed
+below.
+
+- Every grid stripe of VDD and VSS gets a 25 um copy over its own length,
+  centred on it, which leaves 25 um between the nets. Outside the core a
+  copy stops 1.64 um (TopMetal1) or 5.0 um (TopMetal2) short of the other
+  net's shapes and of the pads. Inside the core only the grid uses the top
+  metals, and the script stops if a copy is cut short there.
+- A TopMetal2 stripe that ends before the ring is carried on to the ring
+  at its own width where no shape of the other net lies within 5.0 um.
+  VDD's other west stripes are blocked by the VSS straps of the west pads.
+- TopVia2 cuts fill each overlap of a new shape with a same-net shape on
+  the other layer, on the grid's pitch of 1.96 um and 0.95 um inside both
+  metals, and 1.6 um clear of every array already there (as pdn.tcl keeps
+  them). No TopVia1 is added.
+- check_power_grid runs on both nets before the database, DEF and netlist
+  are written.
+
+Its own report on run p's final database is given below.
+
+.. code-block:: text
+
+   ir_eco: VDD TopMetal2: 9 stripes carried on to the west ring, 10 left short by the other net
+   ir_eco: VDD TopMetal2: 7 stripes carried on to the east ring, 10 left short by the other net
+   ir_eco: VSS TopMetal2: 11 stripes carried on to the west ring, 0 left short by the other net
+   ir_eco: VSS TopMetal2: 14 stripes carried on to the east ring, 0 left short by the other net
+   ir_eco: VDD: 44588 TopVia2 cuts in 518 arrays
+   ir_eco: VSS: 50748 TopVia2 cuts in 614 arrays
+   [INFO PSM-0040] All shapes on net VDD are connected.
+   [INFO PSM-0040] All shapes on net VSS are connected.
+
+Sixteen of the 23 VDD TopMetal1 copies stop short of VSS pad straps
+between the core and the north or south ring. The stripes now cover 50%
+of the core on each top layer, against 20% before. The kit's limit of 70%
+applies to the whole die with its fill. The script takes 2.7 minutes on
+one thread.
+
+4. Results on run p
+-------------------
+
+Run p was measured before and after the ECO with sign-off's ir check on
+the same workload (so_ir_p_base and so_ir_p_eco), and the changed
+database with the routing, grid and slack checks (so_route_p_eco). The
+timing before is run p's own sign-off (signoff_p_part).
+
+The table compares the two databases. Drops are at the virus power
+(70.7 mW of cells and macros on VDD), with the figure at 1.25 times it
+beside each, and the mean is taken over every supply pin.
+
+==============================  ================================  ================================
+Figure                          Run p                             Run p with the ECO
+==============================  ================================  ================================
+VDD worst drop                  3.55 mV, 0.296% (0.370%)          2.03 mV, 0.170% (0.212%)
+VDD worst pin                   clk_leaf_027360 (1655.5, 764.0)   clk_split_125666 (989.7, 1368.8)
+VDD mean drop                   2.40 mV                           1.32 mV
+VSS worst drop                  2.45 mV, 0.204% (0.255%)          2.13 mV, 0.177% (0.222%)
+VSS worst pin                   wire27170 (990.7, 1372.4)         wire27170 (990.7, 1372.4)
+VSS mean drop                   1.51 mV                           1.17 mV
+Worse rail                      VDD                               VSS
+Setup WNS, slow corner          -0.726 ns (31 endpoints)          -0.756 ns (34 endpoints)
+Hold WNS, fast corner           -0.107 ns (23 endpoints)          -0.110 ns (23 endpoints)
+Hold WNS, typical corner        -0.071 ns                         -0.075 ns
+Router markers, shorts          3, 4                              3, 4
+grid check                      not run                           11 of 11 passed
+==============================  ================================  ================================
+
+The worst VDD drop falls by 43% and the mean by 45%. VSS gains less,
+because its worst pin carries more local drop. Rebuilt as in section 1,
+TopMetal1 above the nearest VSS stacks of wire27170 falls from 1.68 to
+1.31 mV, while the 0.8 mV in the stacks and the Metal1 rail stays. At the
+new VDD worst pin the top metals hold 1.43 mV and the stack and rail
+0.60 mV. The routing check finds the same three router shorts on Metal3
+and the same VDD to VSS overlap of a pad strap on TopMetal1 as on run p,
+and no marker or short on the new shapes and cuts.
+
+Timing loses 30 ps of setup. The routed nets are unchanged, but the wider
+stripes cover more Metal5 wire, and the extracted loads grow by up to 2.4%
+(the clock net of clkbuf_3_6_0_clk_core_core_regs from 272.8 to 279.5 fF).
+Setup and hold were not met on run p before the ECO either, and the misses
+are the ones in signoff/pending.
+
+runs/ir_hotspot.png shows the worse rail of each run on one colour scale.
+It was drawn by flow/ir_map.py:
+
+.. code-block:: text
+
+   python3 flow/ir_map.py so_ir_p_eco runs/ir_hotspot.png --timing so_route_p_eco/report.json \
+     --before so_ir_p_base --before-timing signoff_p_part/report.json
+
+5. Not checked and open
+-----------------------
+
+- The kit's DRC deck, since run p has no GDS. The routing check leaves
+  the spacing between supply wires to that deck, so the spacing of the
+  new shapes to the other net rests on the script's own clearances. The
+  global TopMetal densities (TM1.d and TM2.d) are estimated from the
+  stripes only.
+- LVS, antenna and the electrical check on the changed database.
+- No TopVia1 was added. The widened TopMetal1 crosses more of the macros'
+  Metal5 straps, where cuts would shorten the path to the SRAM pins, but
+  no macro pin is among the worst points.
+- The local part (0.6 to 0.8 mV at the worst pins) lies in the Metal1
+  rails and the via stacks, so only a full run can reduce it. A TopMetal1
+  pitch of 50 um per net halves the rail length and the current per stack,
+  at the cost of twice the Metal2 to Metal4 stacks in the channels.
+- The ECO was tried on run p, whose pad straps predate the grid change
+  that moves them clear of the other net. The feed points of
+  [power.sources] are unchanged by it.
