@@ -84,13 +84,13 @@ foreach net_name {VDD VSS} {
       if {[$box isVia]} {
         set block_via [$box getBlockVia]
         set tech_via  [$box getTechVia]
-        set cut_via   [expr {$block_via ne "NULL" ? $block_via : $tech_via}]
+        set via_def   [expr {$block_via ne "NULL" ? $block_via : $tech_via}]
         foreach layer [list $tm1 $tm2] {
-          if {[$cut_via getBottomLayer] eq $layer || [$cut_via getTopLayer] eq $layer} {
+          if {[$via_def getBottomLayer] eq $layer || [$via_def getTopLayer] eq $layer} {
             bin_add metal_${net_name}_[$layer getName] $rect
           }
         }
-        if {[$cut_via getBottomLayer] eq $tm1 && [$cut_via getTopLayer] eq $tm2} {
+        if {[$via_def getBottomLayer] eq $tm1 && [$via_def getTopLayer] eq $tm2} {
           bin_add cuts $rect
         }
         continue
@@ -243,10 +243,11 @@ foreach {net_name other} {VDD VSS VSS VDD} {
 # Links to the ring
 # ----------------------------------------------------------------------------
 
-# pdngen ends most TopMetal2 stripes at the first TopMetal1 stripe of their
-# net where the other net's pad straps cross the ring, so the west pads
-# reach the core through only a few of them. Each such stripe is carried on
-# to the ring at its own width where that keeps the spacing.
+# pdngen ends most TopMetal2 stripes at the first or last TopMetal1 stripe
+# of their net instead of the ring (19 of 20 VDD stripes on the west side
+# of run k), so the west pads reach the core through only a few of them.
+# Each such stripe is carried on to the ring at its own width where that
+# keeps the spacing from the other net's pad straps.
 foreach {net_name other} {VDD VSS VSS VDD} {
   set sides [lsort -integer -index 0 $ring($net_name,$tm1)]
   set west_ring [lindex $sides 0]
