@@ -134,21 +134,34 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # Spans of a new shape along its length that keep the layer's spacing from
-# the other net and stay off the pads
-proc free_spans {layer other x1 y1 x2 y2} {
+# the other net and stay off the pads. A shape of its own net that it
+# neither overlaps nor touches counts too, since the gap would be a notch:
+# on run p the copies and links came 0.6 and 1.9 um from VDD and VSS pad
+# straps at the east ring (TM2.b).
+proc free_spans {layer own other x1 y1 x2 y2} {
   set space $::spacing($layer)
   set upright [expr {$layer eq $::tm1}]
   set lo [expr {$upright ? $y1 : $x1}]
   set hi [expr {$upright ? $y2 : $x2}]
+  set near_x1 [expr {$x1 - $space}]
+  set near_y1 [expr {$y1 - $space}]
+  set near_x2 [expr {$x2 + $space}]
+  set near_y2 [expr {$y2 + $space}]
+  set boxes [bin_near metal_${other}_[$layer getName] $near_x1 $near_y1 $near_x2 $near_y2]
+  lappend boxes {*}[bin_near pads_[$layer getName] $near_x1 $near_y1 $near_x2 $near_y2]
+  foreach box [bin_near metal_${own}_[$layer getName] $near_x1 $near_y1 $near_x2 $near_y2] {
+    lassign $box bx1 by1 bx2 by2
+    if {$bx1 > $x2 || $bx2 < $x1 || $by1 > $y2 || $by2 < $y1} {
+      lappend boxes $box
+    }
+  }
   set blocked {}
-  foreach table [list metal_${other}_[$layer getName] pads_[$layer getName]] {
-    foreach box [bin_near $table [expr {$x1 - $space}] [expr {$y1 - $space}] [expr {$x2 + $space}] [expr {$y2 + $space}]] {
-      lassign $box bx1 by1 bx2 by2
-      if {$upright} {
-        lappend blocked [list [expr {$by1 - $space}] [expr {$by2 + $space}]]
-      } else {
-        lappend blocked [list [expr {$bx1 - $space}] [expr {$bx2 + $space}]]
-      }
+  foreach box $boxes {
+    lassign $box bx1 by1 bx2 by2
+    if {$upright} {
+      lappend blocked [list [expr {$by1 - $space}] [expr {$by2 + $space}]]
+    } else {
+      lappend blocked [list [expr {$bx1 - $space}] [expr {$bx2 + $space}]]
     }
   }
   set spans {}
@@ -210,7 +223,7 @@ foreach {net_name other} {VDD VSS VSS VDD} {
         set core_lo [expr {max($x1, [$core xMin])}]
         set core_hi [expr {min($x2, [$core xMax])}]
       }
-      set spans [free_spans $layer $other {*}$wide]
+      set spans [free_spans $layer $net_name $other {*}$wide]
       set inside 0
       foreach span $spans {
         lassign $span lo hi
@@ -267,7 +280,7 @@ foreach {net_name other} {VDD VSS VSS VDD} {
     }
     foreach {side link} $candidates {
       lassign $link lx1 ly1 lx2 ly2
-      set spans [free_spans $tm2 $other {*}$link]
+      set spans [free_spans $tm2 $net_name $other {*}$link]
       if {[llength $spans] == 1 && [lindex $spans 0] eq [list $lx1 $lx2]} {
         add_shape $net_name $tm2 $link
         incr links($side)
@@ -278,7 +291,7 @@ foreach {net_name other} {VDD VSS VSS VDD} {
   }
   foreach side {west east} {
     puts "ir_eco: $net_name TopMetal2: $links($side) stripes carried on to the $side ring,\
-      $short($side) left short by the other net"
+      $short($side) left short to keep the spacing"
   }
 }
 

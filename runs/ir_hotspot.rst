@@ -91,10 +91,11 @@ flow/ir_eco.tcl reads a routed database and adds shapes on TopMetal1 and
 TopMetal2 only, since signals use Metal1 to Metal5. Its steps are listed
 below.
 
-- Every grid stripe of VDD and VSS gets a 25 um copy over its own length,
-  centred on it, which leaves 25 um between the nets. Outside the core a
-  copy stops 1.64 um (TopMetal1) or 5.0 um (TopMetal2) short of the other
-  net's shapes and of the pads. Inside the core only the grid uses the top
+- Every grid stripe of VDD and VSS on a layer whose ECO width
+  (tm1_eco_width, tm2_eco_width) exceeds the grid's gets a copy of that
+  width over its own length, centred on it. Outside the core a copy stops
+  1.64 um (TopMetal1) or 5.0 um (TopMetal2) short of the other net's
+  shapes and of the pads. Inside the core only the grid uses the top
   metals, and the script stops if a copy is cut short there.
 - A TopMetal2 stripe that ends before the ring is carried on to the ring
   at its own width where no shape of the other net lies within 5.0 um.
@@ -106,7 +107,10 @@ below.
 - check_power_grid runs on both nets before the database, DEF and netlist
   are written.
 
-Its own report on run p's final database is given below.
+Two settings were tried on run p's final database. In the first both top
+layers are widened to 25 um, which leaves 25 um between the nets. In the
+second only TopMetal2 is widened, because TopMetal1 lies closer to the
+Metal5 signal wires. The links are the same in both.
 
 .. code-block:: text
 
@@ -114,78 +118,85 @@ Its own report on run p's final database is given below.
    ir_eco: VDD TopMetal2: 7 stripes carried on to the east ring, 10 left short by the other net
    ir_eco: VSS TopMetal2: 11 stripes carried on to the west ring, 0 left short by the other net
    ir_eco: VSS TopMetal2: 14 stripes carried on to the east ring, 0 left short by the other net
-   ir_eco: VDD: 44588 TopVia2 cuts in 518 arrays
+   ir_eco: VDD: 44588 TopVia2 cuts in 518 arrays      (both layers at 25 um)
    ir_eco: VSS: 50748 TopVia2 cuts in 614 arrays
+   ir_eco: VDD: 12190 TopVia2 cuts in 475 arrays      (TopMetal2 alone)
+   ir_eco: VSS: 14230 TopVia2 cuts in 541 arrays
    [INFO PSM-0040] All shapes on net VDD are connected.
    [INFO PSM-0040] All shapes on net VSS are connected.
 
-Sixteen of the 23 VDD TopMetal1 copies stop short of VSS pad straps
-between the core and the north or south ring. The stripes now cover 50%
-of the core on each top layer, against 20% before. The kit's limit of 70%
-applies to the whole die with its fill. The script takes 2.7 minutes on
-one thread.
+With both layers widened, 16 of the 23 VDD TopMetal1 copies stop short of
+VSS pad straps between the core and the north or south ring. The stripes
+then cover 50% of the core on each top layer, against 20% before. The
+kit's limit of 70% applies to the whole die with its fill. The script
+takes under 3 minutes on one thread.
 
 4. Results on run p
 -------------------
 
 Run p was measured before and after the ECO with sign-off's ir check on
-the same workload (so_ir_p_base and so_ir_p_eco), and the changed
-database with the routing, grid and slack checks (so_route_p_eco). The
-timing before is run p's own sign-off (signoff_p_part).
+the same workload (so_ir_p_base, so_ir_p_eco with both layers and
+so_ir_p_eco_b with TopMetal2 alone), and the changed databases with the
+routing, grid and slack checks (so_route_p_eco, so_route_p_eco_b and the
+slack check of so_ir_p_eco_b). The timing before is run p's own sign-off
+(signoff_p_part). Drops are at the virus power (70.7 mW of cells and
+macros on VDD), with the share at 1.25 times it in parentheses, and the
+mean is taken over every supply pin.
 
-The table compares the two databases. Drops are at the virus power
-(70.7 mW of cells and macros on VDD), with the figure at 1.25 times it
-beside each, and the mean is taken over every supply pin.
+=======================  ========================  ========================  ========================
+Figure                   Run p                     ECO, TopMetal2 alone      ECO, both layers
+=======================  ========================  ========================  ========================
+VDD worst drop           3.55 mV, 0.296% (0.370%)  2.57 mV, 0.214% (0.268%)  2.03 mV, 0.170% (0.212%)
+VDD worst pin            clk_leaf_027360           clk_leaf_027360           clk_split_125666
+VDD mean drop            2.40 mV                   1.70 mV                   1.32 mV
+VSS worst drop           2.45 mV, 0.204% (0.255%)  2.45 mV, 0.204% (0.256%)  2.13 mV, 0.177% (0.222%)
+VSS worst pin            wire27170                 wire27170                 wire27170
+VSS mean drop            1.51 mV                   1.43 mV                   1.17 mV
+Worse rail               VDD                       VDD                       VSS
+Setup WNS, slow          -0.726 ns (31 endpoints)  -0.730 ns (31 endpoints)  -0.756 ns (34 endpoints)
+Hold WNS, fast           -0.107 ns (23 endpoints)  -0.107 ns (23 endpoints)  -0.110 ns (23 endpoints)
+Hold WNS, typical        -0.071 ns                 -0.071 ns                 -0.075 ns
+Router markers, shorts   3, 4                      3, 4                      3, 4
+grid check               not run                   11 of 11 passed           11 of 11 passed
+=======================  ========================  ========================  ========================
 
-==============================  ================================  ================================
-Figure                          Run p                             Run p with the ECO
-==============================  ================================  ================================
-VDD worst drop                  3.55 mV, 0.296% (0.370%)          2.03 mV, 0.170% (0.212%)
-VDD worst pin                   clk_leaf_027360 (1655.5, 764.0)   clk_split_125666 (989.7, 1368.8)
-VDD mean drop                   2.40 mV                           1.32 mV
-VSS worst drop                  2.45 mV, 0.204% (0.255%)          2.13 mV, 0.177% (0.222%)
-VSS worst pin                   wire27170 (990.7, 1372.4)         wire27170 (990.7, 1372.4)
-VSS mean drop                   1.51 mV                           1.17 mV
-Worse rail                      VDD                               VSS
-Setup WNS, slow corner          -0.726 ns (31 endpoints)          -0.756 ns (34 endpoints)
-Hold WNS, fast corner           -0.107 ns (23 endpoints)          -0.110 ns (23 endpoints)
-Hold WNS, typical corner        -0.071 ns                         -0.075 ns
-Router markers, shorts          3, 4                              3, 4
-grid check                      not run                           11 of 11 passed
-==============================  ================================  ================================
+The worst pins lie at (1655.5, 764.0) um (clk_leaf_027360), (989.7,
+1368.8) um (clk_split_125666) and (990.7, 1372.4) um (wire27170). The
+routing check finds the same three router shorts on Metal3 and the same
+VDD to VSS overlap of a pad strap on TopMetal1 as on run p, and no marker
+or short on the new shapes and cuts.
 
-The worst VDD drop falls by 43% and the mean by 45%. VSS gains less,
-because its worst pin carries more local drop. Rebuilt as in section 1,
-TopMetal1 above the nearest VSS stacks of wire27170 falls from 1.68 to
-1.31 mV, while the 0.8 mV in the stacks and the Metal1 rail stays. At the
-new VDD worst pin the top metals hold 1.43 mV and the stack and rail
-0.60 mV. The routing check finds the same three router shorts on Metal3
-and the same VDD to VSS overlap of a pad strap on TopMetal1 as on run p,
-and no marker or short on the new shapes and cuts.
+Widening TopMetal2 and carrying its stripes on to the ring lets the west
+pads feed the mesh, and VDD falls by 28% at no cost in timing. VSS does
+not move, since its north feed runs down the TopMetal1 stripes. Widening
+TopMetal1 as well takes the north-to-south gradient down, and VDD falls
+by 43% and VSS by 13%. VSS gains less because its worst pin carries more
+local drop. Rebuilt as in section 1, TopMetal1 above the nearest VSS
+stacks of wire27170 falls from 1.68 to 1.31 mV, while the 0.8 mV in the
+stacks and the Metal1 rail stays. At the new VDD worst pin the top metals
+hold 1.43 mV and the stack and rail 0.60 mV.
 
-Timing loses 30 ps of setup. The routed nets are unchanged, but the wider
-stripes cover more Metal5 wire, and the extracted loads grow by up to 2.4%
-(the clock net of clkbuf_3_6_0_clk_core_core_regs from 272.8 to 279.5 fF).
-Setup and hold were not met on run p before the ECO either, and the misses
-are the ones in signoff/pending.
+The wider TopMetal1 costs 30 ps of setup. The routed nets are unchanged,
+but the copies cover more Metal5 wire, and the extracted loads grow by up
+to 2.4% (the clock net of clkbuf_3_6_0_clk_core_core_regs from 272.8 to
+279.5 fF). TopMetal2 alone moves setup by 4 ps. Setup and hold were not
+met on run p before the ECO either, and the misses are the ones in
+signoff/pending. While setup is open, the ECO widens TopMetal2 alone, and
+the TopMetal1 copies wait for setup margin.
 
-runs/ir_hotspot.png shows the worse rail of each run on one colour scale.
-It was drawn by flow/ir_map.py:
+runs/ir_hotspot.png shows the worse rail before and after the TopMetal2
+ECO on one colour scale. It was drawn by flow/ir_map.py:
 
 .. code-block:: text
 
-   python3 flow/ir_map.py so_ir_p_eco runs/ir_hotspot.png --timing so_route_p_eco/report.json \
+   python3 flow/ir_map.py so_ir_p_eco_b runs/ir_hotspot.png \
      --before so_ir_p_base --before-timing signoff_p_part/report.json
 
 5. Not checked and open
 -----------------------
 
-- The kit's DRC deck, since run p has no GDS. The routing check leaves
-  the spacing between supply wires to that deck, so the spacing of the
-  new shapes to the other net rests on the script's own clearances. The
-  global TopMetal densities (TM1.d and TM2.d) are estimated from the
-  stripes only.
-- LVS, antenna and the electrical check on the changed database.
+- DRC_ITEM
+- LVS, antenna and the electrical check on the changed databases.
 - No TopVia1 was added. The widened TopMetal1 crosses more of the macros'
   Metal5 straps, where cuts would shorten the path to the SRAM pins, but
   no macro pin is among the worst points.
