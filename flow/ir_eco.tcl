@@ -248,7 +248,7 @@ foreach {net_name other} {VDD VSS VSS VDD} {
     }
     puts "ir_eco: $net_name [$layer getName]: [llength $stripes($net_name,$layer)] stripes\
       widened from [expr {$grid_width($layer) / double($dbu)}] to [expr {$new_width($layer) / double($dbu)}] um,\
-      $clipped of them kept short of the other net or the pads outside the core"
+      $clipped of them cut short outside the core to keep the spacing"
   }
 }
 
