@@ -93,13 +93,14 @@ below.
 
 - Every grid stripe of VDD and VSS on a layer whose ECO width
   (tm1_eco_width, tm2_eco_width) exceeds the grid's gets a copy of that
-  width over its own length, centred on it. Outside the core a copy stops
-  1.64 um (TopMetal1) or 5.0 um (TopMetal2) short of the other net's
-  shapes and of the pads. Inside the core only the grid uses the top
-  metals, and the script stops if a copy is cut short there.
+  width over its own length, centred on it.
 - A TopMetal2 stripe that ends before the ring is carried on to the ring
-  at its own width where no shape of the other net lies within 5.0 um.
-  VDD's other west stripes are blocked by the VSS straps of the west pads.
+  at its own width.
+- A new shape keeps 1.64 um (TopMetal1) or 5.0 um (TopMetal2) from the
+  other net, from the pads, and from shapes of its own net that it does
+  not touch, since such a gap is a notch. A copy is cut short where needed
+  and a link is left out. Inside the core only the grid uses the top
+  metals, and the script stops if a copy is cut short there.
 - TopVia2 cuts fill each overlap of a new shape with a same-net shape on
   the other layer, on the grid's pitch of 1.96 um and 0.95 um inside both
   metals, and 1.6 um clear of every array already there (as pdn.tcl keeps
@@ -110,38 +111,63 @@ below.
 Two settings were tried on run p's final database. In the first both top
 layers are widened to 25 um, which leaves 25 um between the nets. In the
 second only TopMetal2 is widened, because TopMetal1 lies closer to the
-Metal5 signal wires. The links are the same in both.
+Metal5 signal wires. The script's report for the second is given below.
 
 .. code-block:: text
 
-   ir_eco: VDD TopMetal2: 9 stripes carried on to the west ring, 10 left short by the other net
-   ir_eco: VDD TopMetal2: 7 stripes carried on to the east ring, 10 left short by the other net
-   ir_eco: VSS TopMetal2: 11 stripes carried on to the west ring, 0 left short by the other net
-   ir_eco: VSS TopMetal2: 14 stripes carried on to the east ring, 0 left short by the other net
-   ir_eco: VDD: 44588 TopVia2 cuts in 518 arrays      (both layers at 25 um)
-   ir_eco: VSS: 50748 TopVia2 cuts in 614 arrays
-   ir_eco: VDD: 12190 TopVia2 cuts in 475 arrays      (TopMetal2 alone)
-   ir_eco: VSS: 14230 TopVia2 cuts in 541 arrays
+   ir_eco: VDD TopMetal2: 20 stripes widened from 10.0 to 25.0 um, 1 of them cut short outside the core to keep the spacing
+   ir_eco: VSS TopMetal2: 21 stripes widened from 10.0 to 25.0 um, 5 of them cut short outside the core to keep the spacing
+   ir_eco: VDD TopMetal2: 9 stripes carried on to the west ring, 10 left short to keep the spacing
+   ir_eco: VDD TopMetal2: 6 stripes carried on to the east ring, 11 left short to keep the spacing
+   ir_eco: VSS TopMetal2: 6 stripes carried on to the west ring, 5 left short to keep the spacing
+   ir_eco: VSS TopMetal2: 11 stripes carried on to the east ring, 3 left short to keep the spacing
+   ir_eco: VDD: 12090 TopVia2 cuts in 473 arrays
+   ir_eco: VSS: 13590 TopVia2 cuts in 528 arrays
    [INFO PSM-0040] All shapes on net VDD are connected.
    [INFO PSM-0040] All shapes on net VSS are connected.
 
-With both layers widened, 16 of the 23 VDD TopMetal1 copies stop short of
-VSS pad straps between the core and the north or south ring. The stripes
-then cover 50% of the core on each top layer, against 20% before. The
-kit's limit of 70% applies to the whole die with its fill. The script
-takes under 3 minutes on one thread.
+The spacing to the own net's shapes came in after the kit's DRC deck ran
+on the first TopMetal2 database (so_drc_p_eco_b, stopped in the density
+rules once its other rules had finished) and found two notches at the
+east ring, where pad straps land:
+
+.. code-block:: text
+
+   TM2.b  (2737.607,1816.42;2758.2,1816.42)|(2758.793,1818.33;2738.2,1818.33)
+   TM2.b  (2713.2,1948.32;2735.108,1948.32)|(2733.2,1948.92;2711.292,1948.92)
+
+The first is a VDD link 1.9 um below a VDD pad strap, the second a
+widened VSS stripe 0.6 um above a VSS pad strap. The routing check had
+passed both, since it leaves the spacing between supply wires to the
+deck. With the rule, one VDD link and eight VSS links are left out and six
+copies stop short of a strap. Both settings in section 4 were measured
+before that change, and the second was measured again after it.
+
+With both layers widened (before the change), 16 of the 23 VDD TopMetal1
+copies stop short of VSS pad straps between the core and the north or
+south ring, and 44,588 VDD and 50,748 VSS cuts are added. The stripes then
+cover 50% of the core on each top layer, against 20% before. The kit's
+limit of 70% applies to the whole die with its fill. The script takes
+under 3 minutes on one thread.
 
 4. Results on run p
 -------------------
 
 Run p was measured before and after the ECO with sign-off's ir check on
-the same workload (so_ir_p_base, so_ir_p_eco with both layers and
-so_ir_p_eco_b with TopMetal2 alone), and the changed databases with the
-routing, grid and slack checks (so_route_p_eco, so_route_p_eco_b and the
-slack check of so_ir_p_eco_b). The timing before is run p's own sign-off
-(signoff_p_part). Drops are at the virus power (70.7 mW of cells and
-macros on VDD), with the share at 1.25 times it in parentheses, and the
-mean is taken over every supply pin.
+the same workload, and the changed databases with the routing, grid, slack
+and DRC checks. The timing before is run p's own sign-off (signoff_p_part).
+Drops are at the virus power (70.7 mW of cells and macros on VDD), with
+the share at 1.25 times it in parentheses, and the mean is taken over
+every supply pin. The sign-off runs behind each column are listed below.
+
+- Run p: so_ir_p_base, signoff_p_part.
+- TopMetal2 alone: so_ir_p_eco_b2 and so_grid_p_eco_b2 on the final
+  script, so_drc_p_eco_b2 for the deck, and for timing and routing
+  so_ir_p_eco_b and so_route_p_eco_b on the database before the spacing
+  change (its drops were 2.57 and 2.45 mV).
+- Both layers: so_ir_p_eco and so_route_p_eco, before the spacing change.
+
+The table compares the three databases.
 
 =======================  ========================  ========================  ========================
 Figure                   Run p                     ECO, TopMetal2 alone      ECO, both layers
@@ -149,15 +175,16 @@ Figure                   Run p                     ECO, TopMetal2 alone      ECO
 VDD worst drop           3.55 mV, 0.296% (0.370%)  2.57 mV, 0.214% (0.268%)  2.03 mV, 0.170% (0.212%)
 VDD worst pin            clk_leaf_027360           clk_leaf_027360           clk_split_125666
 VDD mean drop            2.40 mV                   1.70 mV                   1.32 mV
-VSS worst drop           2.45 mV, 0.204% (0.255%)  2.45 mV, 0.204% (0.256%)  2.13 mV, 0.177% (0.222%)
+VSS worst drop           2.45 mV, 0.204% (0.255%)  2.47 mV, 0.205% (0.257%)  2.13 mV, 0.177% (0.222%)
 VSS worst pin            wire27170                 wire27170                 wire27170
-VSS mean drop            1.51 mV                   1.43 mV                   1.17 mV
+VSS mean drop            1.51 mV                   1.44 mV                   1.17 mV
 Worse rail               VDD                       VDD                       VSS
 Setup WNS, slow          -0.726 ns (31 endpoints)  -0.730 ns (31 endpoints)  -0.756 ns (34 endpoints)
 Hold WNS, fast           -0.107 ns (23 endpoints)  -0.107 ns (23 endpoints)  -0.110 ns (23 endpoints)
 Hold WNS, typical        -0.071 ns                 -0.071 ns                 -0.075 ns
 Router markers, shorts   3, 4                      3, 4                      3, 4
 grid check               not run                   11 of 11 passed           11 of 11 passed
+DRC deck                 no GDS                    2 TM2.b, then running     not run
 =======================  ========================  ========================  ========================
 
 The worst pins lie at (1655.5, 764.0) um (clk_leaf_027360), (989.7,
@@ -168,13 +195,13 @@ or short on the new shapes and cuts.
 
 Widening TopMetal2 and carrying its stripes on to the ring lets the west
 pads feed the mesh, and VDD falls by 28% at no cost in timing. VSS does
-not move, since its north feed runs down the TopMetal1 stripes. Widening
-TopMetal1 as well takes the north-to-south gradient down, and VDD falls
-by 43% and VSS by 13%. VSS gains less because its worst pin carries more
-local drop. Rebuilt as in section 1, TopMetal1 above the nearest VSS
-stacks of wire27170 falls from 1.68 to 1.31 mV, while the 0.8 mV in the
-stacks and the Metal1 rail stays. At the new VDD worst pin the top metals
-hold 1.43 mV and the stack and rail 0.60 mV.
+not move (within 0.02 mV), since its north feed runs down the TopMetal1
+stripes. Widening TopMetal1 as well takes the north-to-south gradient
+down, and VDD falls by 43% and VSS by 13%. VSS gains less because its
+worst pin carries more local drop. Rebuilt as in section 1, TopMetal1
+above the nearest VSS stacks of wire27170 falls from 1.68 to 1.31 mV,
+while the 0.8 mV in the stacks and the Metal1 rail stays. At the new VDD
+worst pin the top metals hold 1.43 mV and the stack and rail 0.60 mV.
 
 The wider TopMetal1 costs 30 ps of setup. The routed nets are unchanged,
 but the copies cover more Metal5 wire, and the extracted loads grow by up
@@ -189,14 +216,24 @@ ECO on one colour scale. It was drawn by flow/ir_map.py:
 
 .. code-block:: text
 
-   python3 flow/ir_map.py so_ir_p_eco_b runs/ir_hotspot.png \
+   python3 flow/ir_map.py so_ir_p_eco_b2 runs/ir_hotspot.png --timing so_ir_p_eco_b/report.json \
      --before so_ir_p_base --before-timing signoff_p_part/report.json
 
 5. Not checked and open
 -----------------------
 
-- DRC_ITEM
-- LVS, antenna and the electrical check on the changed databases.
+- The deck on the final TopMetal2 database (so_drc_p_eco_b2) was still
+  running when this record was written. Its GDS was streamed, sealed and
+  filled by the recipe of make gds. On the database before the spacing
+  change every rule but the density rules had finished, with the two
+  TM2.b notches as its only markers. The global densities (TM1.c, TM1.d,
+  TM2.c and TM2.d) have not been read on either database.
+- The setting with both layers was not measured again after the spacing
+  change, and has not been through the deck. Its TopMetal1 copies meet
+  VSS pad straps on TopMetal1 between the core and the ring, where the
+  change applies too.
+- Slack and routing on the final TopMetal2 database, LVS, antenna and the
+  electrical check on any of the changed databases.
 - No TopVia1 was added. The widened TopMetal1 crosses more of the macros'
   Metal5 straps, where cuts would shorten the path to the SRAM pins, but
   no macro pin is among the worst points.
