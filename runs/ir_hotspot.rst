@@ -184,7 +184,7 @@ Hold WNS, fast           -0.107 ns (23 endpoints)  -0.107 ns (23 endpoints)  -0.
 Hold WNS, typical        -0.071 ns                 -0.071 ns                 -0.075 ns
 Router markers, shorts   3, 4                      3, 4                      3, 4
 grid check               not run                   11 of 11 passed           11 of 11 passed
-DRC deck                 no GDS                    2 TM2.b, then running     not run
+DRC deck, but density    no GDS                    clean (2 TM2.b before)    not run
 =======================  ========================  ========================  ========================
 
 The worst pins lie at (1655.5, 764.0) um (clk_leaf_027360), (989.7,
@@ -222,12 +222,12 @@ ECO on one colour scale. It was drawn by flow/ir_map.py:
 5. Not checked and open
 -----------------------
 
-- The deck on the final TopMetal2 database (so_drc_p_eco_b2) was still
-  running when this record was written. Its GDS was streamed, sealed and
-  filled by the recipe of make gds. On the database before the spacing
-  change every rule but the density rules had finished, with the two
-  TM2.b notches as its only markers. The global densities (TM1.c, TM1.d,
-  TM2.c and TM2.d) have not been read on either database.
+- The density rules of the deck. On the final TopMetal2 database
+  (so_drc_p_eco_b2, GDS streamed, sealed and filled by the recipe of make
+  gds) every other rule has finished without a marker, and the density
+  rules were still running when this record was written. The global
+  densities (TM1.c, TM1.d, TM2.c and TM2.d) have not been read on any of
+  the databases.
 - The setting with both layers was not measured again after the spacing
   change, and has not been through the deck. Its TopMetal1 copies meet
   VSS pad straps on TopMetal1 between the core and the ring, where the
