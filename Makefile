@@ -170,6 +170,9 @@ $(B)/eco2.stamp: $(B)/eco1.odb $(B)/eco1.spef FORCE
 $(B)/final_fixes.stamp: $(B)/eco2.odb FORCE
 	@$(STAMP) $@ $< $(B)/eco2_drc.rpt flow/final_fixes.tcl flow/views.tcl "$(CONFIG):Kit views,Power grid"
 
+$(B)/ir_eco.stamp: $(B)/fixed.odb FORCE
+	@$(STAMP) $@ $< flow/ir_eco.tcl "$(CONFIG):Power grid,Routed grid"
+
 $(B)/final_timing.stamp: $(B)/final.odb $(B)/final.spef FORCE
 	@$(STAMP) $@ $< $(B)/final.spef $(SDC_ALL) flow/final_timing.tcl flow/parasitics.tcl flow/read_constraints.tcl \
 	  "$(CONFIG):Kit views,Clock tree,Routing"
@@ -202,8 +205,8 @@ $(B)/%.spef: $(B)/%.odb
 # Each ECO round repairs the netlist in one session, and eco_route.tcl
 # routes the changed nets in the next. Round 1 works on the extraction of
 # the detailed route and writes eco1.odb, round 2 on the extraction of
-# round 1's route and writes eco2.odb. final_fixes.tcl then writes
-# final.odb, final.def and final.v.
+# round 1's route and writes eco2.odb. final_fixes.tcl writes fixed.odb,
+# and the IR ECO on the top metals final.odb, final.def and final.v.
 ECO_ROUND = ECO_ROUND=$(1) ECO_IN=$(2) ECO_OUT=$(3) $(call TIMED,eco$(1)_main) $(BACKEND) flow/eco.tcl \
 	  > $(LOGS)/eco$(1)_main.log 2>&1 || { tail -20 $(LOGS)/eco$(1)_main.log; exit 1; }; \
 	ECO_OUT=$(3) $(call TIMED,eco$(1)_route) $(BACKEND) flow/eco_route.tcl \
@@ -215,9 +218,13 @@ $(B)/eco1.odb: $(B)/eco1.stamp
 $(B)/eco2.odb: $(B)/eco2.stamp
 	$(call ECO_ROUND,2,eco1,eco2)
 
-$(B)/final.odb: $(B)/final_fixes.stamp
-	FIX_IN=eco2 FIX_OUT=final $(call TIMED,final_fixes) $(BACKEND) flow/final_fixes.tcl > $(LOGS)/final_fixes.log 2>&1 \
+$(B)/fixed.odb: $(B)/final_fixes.stamp
+	FIX_IN=eco2 FIX_OUT=fixed $(call TIMED,final_fixes) $(BACKEND) flow/final_fixes.tcl > $(LOGS)/final_fixes.log 2>&1 \
 	  || { tail -20 $(LOGS)/final_fixes.log; exit 1; }
+
+$(B)/final.odb: $(B)/ir_eco.stamp
+	IR_IN=fixed IR_OUT=final $(call TIMED,ir_eco) $(BACKEND) flow/ir_eco.tcl > $(LOGS)/ir_eco.log 2>&1 \
+	  || { tail -20 $(LOGS)/ir_eco.log; exit 1; }
 
 # Each mode and corner is timed in a session of its own
 $(B)/final_timing_%.rpt: $(B)/final_timing.stamp
