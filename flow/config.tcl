@@ -316,6 +316,16 @@ set wire_cap_scale {
 }
 
 # ----------------------------------------------------------------------------
+# Routed grid
+# ----------------------------------------------------------------------------
+
+# Grid stripe widths after the IR ECO on the routed chip. TopMetal1 stays at
+# the grid's width, because over the Metal5 signal wires a wider stripe cost
+# 30 ps of setup on run p.
+set tm1_eco_width            10.0
+set tm2_eco_width            25.0
+
+# ----------------------------------------------------------------------------
 # Routed ECO
 # ----------------------------------------------------------------------------
 
@@ -327,13 +337,3 @@ set clock_leaf_buffer        sg13g2_buf_8
 
 # Driver of a routed net still over its limits after repair_design
 set long_net_buffer          sg13g2_buf_8
-
-# ----------------------------------------------------------------------------
-# Routed grid
-# ----------------------------------------------------------------------------
-
-# Grid stripe widths after the IR ECO on the routed chip. TopMetal1 stays at
-# the grid's width, because over the Metal5 signal wires a wider stripe cost
-# 30 ps of setup on run p.
-set tm1_eco_width            10.0
-set tm2_eco_width            25.0
