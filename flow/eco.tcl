@@ -212,6 +212,8 @@ proc split_hold_loads {} {
 # round 2 on run p). Each net still over its slew or capacitance limit gets
 # a strong buffer at its driver, which then drives the routed length: on
 # that database, 124 slew and 28 capacitance misses fell to 58 and 25.
+# Cell and net take different prefixes, since insert_buffer numbers both
+# from one counter and run q's cells took other nets' names.
 proc drive_long_nets {} {
   with_output_to_variable text {
     report_check_types -max_slew -max_capacitance -violators
@@ -246,7 +248,7 @@ proc drive_long_nets {} {
     insert_buffer -buffer_cell $::long_net_buffer -net [sta_net $net] \
       -load_pins [lmap iterm $loads {sta_pin $iterm}] \
       -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
-      -buffer_name long_net_r${::eco_round}_ -net_name long_net_r${::eco_round}_
+      -buffer_name long_net_buffer_r${::eco_round}_ -net_name long_net_r${::eco_round}_
     incr count
   }
   puts "eco: $count nets over their slew or capacitance limit driven by $::long_net_buffer"
