@@ -746,8 +746,11 @@ Power grid and IR drop
 The grid uses Metal5, TopMetal1 and TopMetal2 above the Metal1 rails. A core ring on TopMetal1 and TopMetal2 joins the
 core supply pads. TopMetal1 carries vertical stripes and TopMetal2 horizontal ones over the whole core. Metal5 straps
 run horizontally over the standard cells and over every macro, where they meet the macros' Metal4 supply pins (VDD!,
-VDDARRAY! and VSS!). The stripe pitch is set from the first IR map and is denser over the correlator and the eastern
-macro column, which are the loads farthest from the supply pads.
+VDDARRAY! and VSS!). The stripes are 10 um wide at a pitch of 100 um per net on both top layers. After routing, the
+TopMetal2 stripes are widened to 25 um and carried on to the ring where the other net leaves room, because the worst
+drop lay at the far end of the gradient across the top-metal mesh and the west pads reached the mesh through one
+stripe in 20 (run record of the IR hot spot). TopMetal1 keeps its width, since a wider stripe over the Metal5 signal
+wires cost setup.
 
 The limit is 2% static drop per rail at 1.25 times the power of the power-virus run. Static drop is linear in current,
 so the bar at the virus power itself is 2% / 1.25 = 1.6%, which is 19.2 mV at the typical 1.20 V. The chip is one flat

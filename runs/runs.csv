@@ -37,3 +37,5 @@ closure_route_n,2026-12-25,40b8308,detailed route (Metal2 and Metal4 blocked ove
 closure_route_n_eco,2026-12-25,626e96c,final (ECO with per-corner extraction and Steiner estimates of changed nets; one antenna round; figures of signoff_n_part),-4.144,-163.6,-0.150,158,349,959406
 closure_fastroute_p,2026-12-25,ecb5e6c,detailed route (global route by FastRoute; 12 passes),-0.880,-1.39,-,47,4,-
 closure_fastroute_p_eco,2026-12-25,ecb5e6c,final (ECO and its route with one antenna round; figures of signoff_p_part),-0.726,-9.64,-0.107,47,6,949802
+closure_eco_q,2026-12-25,234c00e,detailed route (pad straps clear of the other net; otherwise as run p; 12 passes),-0.880,-1.39,-,47,4,-
+closure_eco_q_final,2026-12-25,234c00e,final (two ECO rounds; via stacks under router shorts removed; TopMetal2 IR ECO; figures of signoff_q),-0.108,-0.128,0.036,47,0,951890

@@ -22,7 +22,9 @@ flow/utilization.py        utilization  cells and macros over the core rectangle
                                         53% within 1 point at the floorplan; later
                                         databases are reported only
 flow/ir_map.py             ir-map       a sign-off run has an ir check, voltage files and
-                                        a setup slack; the map of the worst rail is drawn
+                                        setup and hold slack; each rail's map is drawn,
+                                        or with --before one picture of the worse rail
+                                        before and after the fixes
 tests/bist/run_bist.sh     bist-sim     the BIST started from ``mbist_start`` ends with
                                         ``mbist_done``, ``mbist_fail`` low and a fail map
                                         of zero over APB

@@ -8,42 +8,41 @@ histogram with the transmitted code, picks and interpolates the peaks, sends dep
 
 ![Routed chip](runs/final_chip.png)
 
-The picture is the final database of run closure_fastroute_p (the flow of commit ecb5e6c): run k's placement, Metal2
-and Metal4 blocked over the macros, the global route by FastRoute, the reworked ECO, its route and one antenna round,
-6 router markers left. Its run record is runs/closure_route_n.rst, which covers runs closure_clock_m, closure_route_n
-and closure_fastroute_p.
+The picture is the final database of run closure_eco_q (the flow of commit 234c00e, built from an empty build folder):
+the placement and routes of run p, the pad straps clear of the other net, two ECO rounds on extracted routes, the via
+stacks under three router shorts removed and the TopMetal2 grid stripes widened for IR drop. Its run record is
+runs/closure_eco_q.rst; the IR ECO's record is runs/ir_hotspot.rst.
 
 ## Targets and results
 
-The chip is **not signed off**. The table gives each target of the specification with the latest measured figure and
-the run that made it. signoff_k_full is the last full sign-off run (recorded in runs/signoff.csv), on the final
-database and GDS of closure_rtl_k. signoff_p_part is an --only run (slack, clocks, electrical, antenna, routing,
-parasitics, placement, structure) on the final database of closure_fastroute_p; GDS, drc, lvs, power and ir were not
-run on it.
+The chip is **not signed off**. signoff_q is the full sign-off run of closure_eco_q's final database and GDS
+(recorded in runs/signoff.csv). It passes every check except slack and electrical, which stay open; routing, antenna,
+drc and lvs failed in that run only on pending rows left from run p, under which nothing failed (those rows are
+removed). The table gives each target with its measured figure and the run that made it.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, OCV 5%, func and mbist | WNS >= 0 | -0.73 ns, 31 endpoints (gate map registers driving up to 579 fF of routed wire) | signoff_p_part |
-| Hold, every mode and corner | >= 0 | met at slow; -0.07 ns typical, -0.11 ns fast (23 endpoints at bank inputs); no output hold miss | signoff_p_part |
-| Recovery and removal | >= 0 | met | signoff_p_part |
-| Clock pin slew, typical corner; port-register skew | <= 150 ps; sign-off's bars | met: every item of the clocks check passes | signoff_p_part |
-| Clock insertion and skew, slow corner (specification's targets) | clk_core 5.0 and 1.5 ns, clk_apb 4.0 and 0.6 ns | on run n: clk_core 5.11 ns and 2.21 ns, clk_apb 2.99 ns and 1.13 ns; clk_res and clk_sns met (not measured on run p) | closure_route_n (flow/clock_report.tcl) |
-| Flyback readout | <= 30,000 cycles | 28,812 cycles | signoff_k_full bench |
-| Lost events at full link rate | 0 | 0 | signoff_k_full bench |
-| Static IR drop per rail at the virus power | <= 1.6% | VDD 0.30% (3.56 mV), VSS 0.22% (2.61 mV) at virus_events (78.7 mW), feed points from flow/power_sources.py | signoff_k_full |
-| Hold buffers | < 10% of cell area | 2.48% | closure_fastroute_p final (flow/hold_share.py) |
-| Core utilization | 53% at the floorplan | 53.0% floorplan, 56.8% placed, 59.1% final | closure_fastroute_p (flow/utilization.py) |
-| Instances | about 31,000 | 38,601 at synthesis (38,496 standard cells without buffers and ties, 13 macros, 92 pads); 2,349 shared ties after placement | closure_rtl_k |
-| Die | at most 8,211,300 um2 | 3,020 x 2,700 um = 8,154,000 um2 | closure_rtl_k |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | signoff_k_full |
-| Coverage | 90% lines and branches | 99.2% lines, 98.4% branches | CI bench run |
-| Router markers, shorts | none | 6 router markers after the ECO's route and its antenna round (4 after detailed routing; 349 on run n with CUGR); 4 shorts in sign-off's trace, one of them a pad strap over a grid stripe | closure_fastroute_p, signoff_p_part |
-| Antenna | none | 2 nets (ratios 202 and 204 against 200) | signoff_p_part |
-| Signal nets without wires | none | 0 of 51,433 (flow/route_opens.py) | closure_fastroute_p |
-| DRC | clean | M2.b 10, TM1.b 6 on run k; the TM1.b straps are widened since (runs n and p have no GDS) | signoff_k_full |
-| RTL against the final netlist | pass | pass | signoff_k_full |
-| LVS | clean | 5 router shorts on run k (runs n and p have no GDS) | signoff_k_full |
-| Scan shift, memory BIST on the final netlist | pass | SCAN PASS (1,033 cycles) on run n; BIST PASS (all 13 macros) on run k; neither rerun on run p | closure_route_n, closure_rtl_k |
+| Setup, slow corner, OCV 5%, func and mbist | WNS >= 0 | -0.108 ns, 2 endpoints (APB slave to register file through ECO buffers on detoured wire); shift +1.73 ns | signoff_q |
+| Hold, every mode and corner | >= 0 | met: +0.036 ns at fast, +0.31 ns at slow; output hold met | signoff_q |
+| Recovery and removal | >= 0 | met | signoff_q |
+| Clock pin slew, typical corner; port-register skew | <= 150 ps; sign-off's bars | met: every item of the clocks check passes (105 ps worst at typical) | signoff_q, flow/clock_report.tcl |
+| Clock insertion and skew, slow corner (specification's targets) | clk_core 5.0 and 1.5 ns, clk_apb 4.0 and 0.6 ns | clk_core 4.26 ns and **2.29 ns** (SRAM pins 1.97 ns to gate allocator registers 4.26 ns), clk_apb 2.31 and 0.28 ns; clk_res and clk_sns met | closure_eco_q (flow/clock_report.tcl) |
+| Flyback readout | <= 30,000 cycles | 28,812 cycles | signoff_q bench |
+| Lost events at full link rate | 0 | 0 | signoff_q bench |
+| Static IR drop per rail at the virus power | <= 1.6% | VDD 0.222% (2.67 mV), VSS 0.205% (2.46 mV) at virus_events (78.1 mW), after the TopMetal2 ECO; on run p's database the ECO took VDD from 0.296% to 0.214% | signoff_q, runs/ir_hotspot.rst |
+| Slew, capacitance, fanout | none over the limits | 32 slew and 2 capacitance misses at slow (gate map register map_word[46] drives 548 fF of detoured wire) | signoff_q |
+| Hold buffers | < 10% of cell area | 2.62% | closure_eco_q final (flow/hold_share.py) |
+| Core utilization | 53% at the floorplan | 53.0% floorplan, 56.8% placed, 59.1% final | closure_eco_q (flow/utilization.py) |
+| Instances | about 31,000 | 38,601 at synthesis (38,496 standard cells without buffers and ties, 13 macros, 92 pads); 51,321 standard cells and macros in the final database, fill and pads left out | closure_rtl_k, closure_eco_q |
+| Die | at most 8,211,300 um2 | 3,020 x 2,700 um = 8,154,000 um2 | signoff_q |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 (the bank model's stuck cell catches mutants 9, 26 and 27) | signoff_q |
+| Coverage | 90% lines and branches | pass | signoff_q |
+| Router markers, shorts | none | no short in sign-off's trace; the router's 3 Metal3 shorts to the grid's via stacks are cleared by removing those stacks | signoff_q |
+| Antenna | none | none | signoff_q |
+| Signal nets without wires | none | 0 of 51,552 (flow/route_opens.py) | closure_eco_q |
+| DRC | clean | clean, density included (the kit's extra rules not run, as sign-off decides at this size) | signoff_q |
+| RTL against the final netlist, LVS | pass, clean | pass, clean | signoff_q |
+| Scan shift, memory BIST on the final netlist | pass | SCAN PASS (1,033 shift cycles), BIST PASS (all 13 macros), FOURSTATE PASS | closure_eco_q |
 
 Core rectangle (fixed at the RTL freeze): 2,346.72 um x 2,026.08 um, lower left at (336.48, 336.42) um. Die:
 3,020 um x 2,700 um.
@@ -73,7 +72,7 @@ the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make stitch` | eight scan chains, `stitch.odb`, `chains.rpt` |
 | `make cts` | clock trees with the early SRAM branch, hold repair |
 | `make groute` | macro detours, global route, setup repair on the routes, antenna diodes, fill |
-| `make route` | detailed route (`route.odb`), ECO on the extracted routes and its route (`final.odb`), routed timing reports |
+| `make route` | detailed route (`route.odb`), two ECO rounds on the extracted routes (`eco1.odb`, `eco2.odb`), final fixes and the top-metal IR ECO (`final.odb`), routed timing reports |
 | `make gds`, `make signoff` | GDS with seal ring (held to the die by `flow/seal_check.py`), the kit's metal fill and own Activ, GatPoly and metal fill (`flow/fill_feol.py`); the sign-off run (recorded in runs/signoff.csv) and the project's own scripts, clock targets included |
 | `make views`, `make pads` | hand-off views of the final database in `build/alabama_ldp/views`; the pad list doc/pads.rst |
 | `make floorplan-check`, `make stitch-check` | floorplan, pin-side, macro and chain targets |
@@ -96,28 +95,27 @@ the testbench with twelve runs (reset runs from a random start, a check on recor
 by mode, the whole flow to GDS with the ECO as a scripted stage, scan stitching, coverage and mutants in CI, the
 hand-off views (`make views`, doc/pads.rst, doc/integration.rst), and these classes of the earlier sign-offs: the rtl
 check, the seal ring clear of the corner pads, the Metal1 and N-well spacing along the macro edges, the TopVia2 arrays
-of the grid, every density rule, the shift-mode hold at the chain heads and the port-register skew. This commit adds:
-routed timing and clock reports that read the extracted parasitics per corner and agree with sign-off (final timing
--4.25 ns against sign-off's -4.14 ns on run n), the clock pin slew (clock leaves buffered on the routed layout), the
-output hold of the result port (two delay cells ahead of each result pad), antenna nets from 112 to 4 (a diode round
-after the ECO's route), no signal net without wires (flow/route_opens.py in `make signoff`), and the global route by
-FastRoute over blocked macros (4 markers after detailed routing on run p).
+of the grid, every density rule, the shift-mode hold at the chain heads and the port-register skew, routed reports on
+the extracted parasitics per corner, clock pin slew, the result port's output hold and the global route by FastRoute
+over blocked macros. Run closure_eco_q (signoff_q) adds, all passing in sign-off: hold in every mode and corner, no
+short (pad straps clear of the other net's stripes, via stacks under router shorts removed), no antenna net, drc and
+lvs clean on the new GDS, ir after the TopMetal2 ECO (VDD 0.222%), mutants at 29 of 30 with a stuck cell planted in
+the bank model, and the scan shift and BIST simulations on the final netlist.
 
-Open (each stands in signoff/pending with its figure):
+Open (each sign-off item stands in signoff/pending with its figure):
 
-- Setup -0.73 ns (31 endpoints), 114 slew and 8 capacitance misses at the slow corner, hold -0.11 ns at the fast
-  corner on run p: the ECO estimates the nets it changes from Steiner trees, and around the gate map the routes came
-  out far longer (gate map registers drive up to 579 fF). The ECO needs a second round on the extraction of its own
-  route, or estimates that allow for the detours. On run n, routed with CUGR, the same gap reached -4.14 ns.
-- 4 shorts in sign-off's routing check on run p: three router shorts on Metal3 and one VDD to VSS on TopMetal1 where
-  the VSS strap of pad apb_paddr_1 overlaps a VDD grid stripe (pdn.tcl places the straps without regard to the other
-  net's stripes; run k has the same overlap). 2 antenna nets.
-  `make signoff` on a clean checkout has not been run in one piece, and runs n and p have no GDS, so drc and lvs
-  figures are run k's.
-- The specification's clock targets are missed at clk_core (5.11 ns insertion, 2.21 ns skew) and clk_apb (1.13 ns
-  skew), now that the clock report reads the extraction; the buffered clock trunk has not been built.
-- The IR maps before and after hot-spot fixes, and release 1.0, follow the closure (the drop on the grid is 0.30%
-  for VDD against 1.6% on run k).
+- Setup -0.108 ns at the slow corner (2 endpoints) and 32 slew and 2 capacitance misses, all on nets that the ECO's
+  routes took around the gate map. The long-net buffers come after repair_design, which has by then counted such a
+  net at its Steiner length (map_word[46] drives 548 fF). Moving them ahead of repair_design, kept by dont_touch,
+  stopped hold repair on run p's test database (RSZ-3009), so that change is not in the flow.
+- The specification's clk_core skew target (1.5 ns) is missed at 2.29 ns, from the SRAM clock pins (1.97 ns, on
+  their planned early branch) to the gate allocator's registers (4.26 ns), and `make signoff` fails on it through
+  flow/clock_report.tcl. The buffered clock trunk has not been built.
+- Global route overflow is 47 gcells after the first global route (not zero).
+- `make signoff` was not run in one piece on a clean checkout: its parts ran side by side on run q by their own make
+  targets. The cause of run q's cell and net name clash (one prefix for both in eco.tcl) is fixed after the run and not
+  yet run in a full flow; flow/final_fixes.tcl still renames any such cell.
+- Release 1.0 is not made, since the chip is not signed off.
 - About 38,600 instances against the planned 31,000, with LANES at the floor of 26 (specification, Readout time and
   lanes).
 
