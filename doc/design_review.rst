@@ -80,14 +80,14 @@ No.  Failing case                                Severity  Fix                  
      there (4,032 = 31 x 127 + 95), and an echo            62, 0 and 1 lit. The testbench draws its
      at window start + 90 then peaks at fine               photons from the delayed waveform, and
      lag 122, 32 units too far.                            fine lag 0 is read as 127.
-13   The INIT clear wrote all 12 banks at once,  minor     INIT clears one channel row of four       INIT clear 62.4 mW on
+13   The INIT clear wrote all 12 banks at once,  minor     INIT clears one channel row of four       INIT clear 62.0 mW on
      about 55 mW of macro power (3.4 times the             banks at a time (1,536 cycles), as the    the final netlist of
-     event virus), in a phase that no IR run               fill does.                                closure_rtl_k
-     covers.                                                                                         (signoff_k_init)
-                                                                                                     against 82.3 mW and
-                                                                                                     77.3 mW for the two
-                                                                                                     viruses
-                                                                                                     (signoff_full_b);
+     event virus), in a phase that no IR run               fill does.                                closure_eco_q
+     covers.                                                                                         (signoff_q_init)
+                                                                                                     against 78.1 mW and
+                                                                                                     73.1 mW for the two
+                                                                                                     viruses (signoff_q,
+                                                                                                     signoff_q_readout);
                                                                                                      INIT length checked in
                                                                                                      every run
 14   The 75 um bank channel offers 41,000 um2    serious   The channels are 150 um wide (53% full),  Placement count of
