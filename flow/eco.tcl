@@ -209,9 +209,14 @@ proc split_hold_loads {} {
 
 # repair_design could not buffer some nets that the ECO's route had taken
 # far around (RSZ-0075 on gate map registers, 572 fF on a 330 um net in
-# round 2 on run p). Each net still over its slew or capacitance limit gets
-# a strong buffer at its driver, which then drives the routed length: on
-# that database, 124 slew and 28 capacitance misses fell to 58 and 25.
+# round 2 on run p), and a net that it touches counts its Steiner length
+# from then on (map_word[46] kept 548 fF on run q). So each net over its
+# slew or capacitance limit on the extraction gets a strong buffer at its
+# driver first, which then drives the routed length, and the nets that
+# repair_design leaves over get one after it. Setup repair removes no
+# buffer, since it would see these at their Steiner length too. On run p's
+# round-2 database, 124 slew and 28 capacitance misses fell to 58 and 25
+# with the buffers after repair_design alone.
 # Cell and net take different prefixes, since insert_buffer numbers both
 # from one counter and run q's cells took other nets' names.
 proc drive_long_nets {} {
@@ -446,13 +451,13 @@ proc design_is_routed {args} {
 # Slew, capacitance and fanout on the routed lengths, then setup. The
 # test pins stay held: every mode holds scan_en and test_mode constant, so
 # no timing check sees a slew on their trees.
-repair_design
-estimate_changed_nets
 drive_long_nets
+estimate_changed_nets
+repair_design
 estimate_changed_nets
 puts [format "eco: SRAM clock lead %.3f ns after the repair of slews" \
   [expr {[mean_arrival $bank_pins] - [mean_arrival $macro_pins]}]]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 estimate_changed_nets
 set_false_path -hold -to [get_clocks {clk_res clk_res_fwd}]
 
@@ -473,7 +478,7 @@ repair_design
 estimate_changed_nets
 drive_long_nets
 estimate_changed_nets
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 estimate_changed_nets
 repair_timing -hold -hold_margin $hold_margin
 split_hold_loads

@@ -111,7 +111,10 @@ driving more than 150 fF of routed wire:
 Both open classes come from nets that the ECO's routes took around the gate map. A third ECO round was tried on
 run p's round-2 database with the long-net buffers placed ahead of repair_design and kept from later repairs by
 dont_touch (test ecor3): 36 nets got the buffer, and hold repair then stopped on RSZ-3009 (insert_buffer found no
-load it could move behind a dont_touch buffer). That change is not in the flow.
+load it could move behind a dont_touch buffer). The flow after run q places the buffers ahead of repair_design and
+runs setup repair with -skip_buffer_removal instead. On the same test database all 37 buffers stayed to the end of
+the ECO session, map_word[46] drives only its buffer, and the ECO's own figures were setup +0.01 ns and hold
++0.08 ns. That version has not been routed or signed off.
 
 Not run or not checked
 ----------------------
