@@ -114,7 +114,11 @@ dont_touch (test ecor3): 36 nets got the buffer, and hold repair then stopped on
 load it could move behind a dont_touch buffer). The flow after run q places the buffers ahead of repair_design and
 runs setup repair with -skip_buffer_removal instead. On the same test database all 37 buffers stayed to the end of
 the ECO session, map_word[46] drives only its buffer, and the ECO's own figures were setup +0.01 ns and hold
-+0.08 ns. That version has not been routed or signed off.
++0.08 ns. Routed, with final_fixes.tcl and without the IR ECO, sign-off's --only run on it (signoff_ecor3) read 22
+slew and 1 capacitance misses at slow, the worst 0.705 ns at an SRAM B_DIN pin against 0.595 ns, where the same
+test with the earlier eco.tcl (signoff_smoke3) read 32 and 2 with 3.575 ns at a gate map load. Setup was -0.150 ns
+against -0.152 ns and hold at fast -0.078 ns in both; these start from run p's round 1, not run q's. A full run with
+this version has not been made.
 
 Not run or not checked
 ----------------------

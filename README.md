@@ -109,8 +109,9 @@ Open (each sign-off item stands in signoff/pending with its figure):
   net at its Steiner length (map_word[46] drives 548 fF). After run q the flow places them ahead of repair_design and
   setup repair removes no buffer (commit after 359a3eb). On run p's round-2 test database (ecor3) 36 nets then got the
   buffer, all 37 stayed to the end and map_word[46] drives only its buffer, with the ECO's own figures at setup
-  +0.01 ns and hold +0.08 ns; it has not been through a route and sign-off. Keeping the buffers by dont_touch instead
-  stopped hold repair (RSZ-3009).
+  +0.01 ns and hold +0.08 ns. Routed and checked by sign-off's --only run (signoff_ecor3), its slew misses at slow
+  fell from 32 to 22 against the same test with the earlier eco.tcl, the worst from 3.575 ns to 0.705 ns at an SRAM
+  input; no full run has used it yet. Keeping the buffers by dont_touch instead stopped hold repair (RSZ-3009).
 - The specification's clk_core skew target (1.5 ns) is missed at 2.29 ns, from the SRAM clock pins (1.97 ns, on
   their planned early branch) to the gate allocator's registers (4.26 ns), and `make signoff` fails on it through
   flow/clock_report.tcl. The buffered clock trunk has not been built.
