@@ -113,9 +113,12 @@ No.  Failing case                                Severity  Fix                  
      cells, a quarter of the instance count.               within 30 um (2,349 ties).                (place_repair log)
 19   Clock trees reached 4.5 to 7.4 ns of        serious   Clock nets route on Metal4 and Metal5     Clock report at the
      insertion at the slow corner with 2.9 ns              with a buffer every 600 um (2.6 to 4.5    slow corner, make
-     of spread, routed around the macros on                ns at global route, 2.0 ns spread).       signoff; closure_rtl_k
-     the resistive lower layers with a                     The buffered trunk along the channels
-     repeater every 200 um.                                is not built.
+     of spread, routed around the macros on                ns at global route, 2.0 ns spread).       signoff; closure_rtl_k;
+     the resistive lower layers with a                     Metal3 was added after run                global routes of
+     repeater every 200 um.                                closure_eco_q, whose leaves in the        closure_eco_q's tree
+                                                           channels went over the SRAMs (skew        (see the specification's
+                                                           2.29 ns). The buffered trunk along the    clock distribution)
+                                                           channels is not built.
 ===  ==========================================  ========  ========================================  ======================
 
 ===================

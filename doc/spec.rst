@@ -459,11 +459,14 @@ port and one for the BIST controller.
 Clock distribution
 ------------------
 
-Each clock pad feeds a buffered tree whose nets route on Metal4 and Metal5 only, with a buffer every 600 um at most
-and leaf clusters of at most eight sinks (the Liberty fanout limit). The macros block Metal1 to Metal4, so a tree can
-cross the macro field on Metal5 alone, and on the lower layers the trees reached 7.4 ns of insertion with a repeater
-every 200 um. The SRAM clock pins have a branch of their own that leads the bank registers by about 0.6 ns at the
-slow corner (`Margins`_). A leaf net that the router takes far around the macros gets a buffer among its pins on the
+Each clock pad feeds a buffered tree whose nets route on Metal3 to Metal5, with a buffer every 600 um at most and
+leaf clusters of at most eight sinks (the Liberty fanout limit). On the stock layers, Metal1 and Metal2 included, the
+trees reached 7.4 ns of insertion with a repeater every 200 um. The macros block Metal1 to Metal4, so a tree crosses
+the macro field on Metal5 alone; in the channels it needs a vertical layer as well, and with Metal4 alone there the
+global routes of run closure_eco_q took the gate map's leaves over the gate map SRAM and back (2,246 um of route for
+292 um of pins), which made those registers 1.2 ns late. Metal3 takes those runs in the channels. The SRAM clock pins
+have a branch of their own that leads the bank registers by about 0.6 ns at the slow corner (`Margins`_); the routed
+ECO sets it with delay cells of three sizes and a buffer, to within 0.12 ns. A leaf net that the router takes far around the macros gets a buffer among its pins on the
 routed layout once its clock pins see more than 0.16 ns at the slow corner (150 ps at typical times 1.19, the ratio of
 the two corners on the worst pin of run closure_rtl_k). The targets below hold at the slow corner on the final layout,
 over every register and SRAM clock pin of the clock, and the clock pin slew stays at or under 150 ps at the typical

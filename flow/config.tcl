@@ -30,9 +30,42 @@ set corner_lib(slow) [list \
 set corner_lib(fast) [list \
   $stdcell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $io_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+
+# OpenSTA takes no limit that Liberty gives as a quoted number, and the
+# SRAM views give their input pins' max_transition so ("0.5952"): on run
+# closure_eco_q sign-off read 0.70 ns on write data pins that no repair of
+# the flow had seen over a limit. Each stage reads a copy of the SRAM views
+# with those numbers unquoted, written into the build folder (see
+# sram_view); the kit's files are not changed.
+proc sram_view {path} {
+  if {![info exists ::env(BUILD_DIR)]} {
+    error "config: BUILD_DIR is not set, so the SRAM views have no folder"
+  }
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  regsub -all {(max_transition|max_capacitance)(\s*):(\s*)"([0-9.eE+-]+)"} $text {\1\2:\3\4} text
+  set folder $::env(BUILD_DIR)/sram_views
+  set copy   $folder/[file tail $path]
+  if {[file exists $copy]} {
+    set handle [open $copy]
+    set old [read $handle]
+    close $handle
+    if {$old eq $text} {
+      return $copy
+    }
+  }
+  file mkdir $folder
+  set temporary $copy.[pid]
+  set handle [open $temporary w]
+  puts -nonewline $handle $text
+  close $handle
+  file rename -force $temporary $copy
+  return $copy
+}
 foreach master $macro_masters {
-  lappend corner_lib(slow) $sram_dir/lib/${master}_slow_1p08V_125C.lib
-  lappend corner_lib(fast) $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+  lappend corner_lib(slow) [sram_view $sram_dir/lib/${master}_slow_1p08V_125C.lib]
+  lappend corner_lib(fast) [sram_view $sram_dir/lib/${master}_fast_1p32V_m55C.lib]
 }
 
 # ----------------------------------------------------------------------------
@@ -209,11 +242,19 @@ set clock_cluster_diameter   60
 set clock_buffer_distance    600
 set clock_wire_limit         600
 
-# Clock nets route on Metal4 and Metal5 only, and the tree is built for
-# their mean resistance and capacitance. On the stock layers the trees
-# came to 4.5 to 7.4 ns of insertion at the slow corner with a repeater
-# every 200 um; on these layers a buffer drives 600 um.
-set clock_route_layers       Metal4-Metal5
+# Clock nets route on Metal3 to Metal5, and the tree is built for the
+# mean resistance and capacitance of Metal4 and Metal5 (Metal3 has the
+# same thickness). On the stock layers the trees came to 4.5 to 7.4 ns of
+# insertion at the slow corner with a repeater every 200 um; on these a
+# buffer drives 600 um. On Metal4 and Metal5 alone the global routes of
+# run closure_eco_q's tree took leaves in the gate map's channel, where
+# Metal4 is full, over the gate map SRAM and back (2,246 um of route for
+# 292 um of pins on the worst leaf, 2,088 um on the peak picker's gated
+# tree), and those registers came 1.2 ns after the banks. With Metal3 as
+# well, the same placement routes those nets in 396 and 389 um, the
+# clock nets in 3% less wire, and global routing ends without overflow
+# (47 gcells before).
+set clock_route_layers       Metal3-Metal5
 set clock_tree_wire_rc       {6.577E-04 1.261E-04}
 
 # The SRAM clock pins run this far ahead of the bank registers at the slow
@@ -225,10 +266,13 @@ set macro_group_distance     150.0
 set macro_tap_distance       500.0
 
 # The routed ECO brings the lead back with delay cells ahead of the branch
-# root, each about 0.64 ns at the slow corner, at most four
+# root, at most four
 set macro_delay_cell         sg13g2_dlygate4sd3_1
-set macro_delay_step         0.64
 set macro_delay_limit        4
+# Each step keeps the one of these cells that leaves the lead nearest its
+# target, and steps end within macro_lead_tolerance of it
+set macro_delay_cells        {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set macro_lead_tolerance     0.12
 
 # Delay cells ahead of each result output pad (see eco.tcl)
 set result_delay_count       2
@@ -253,7 +297,7 @@ set report_corner_lib(typ) [list \
   $stdcell_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $io_dir/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
 foreach master $macro_masters {
-  lappend report_corner_lib(typ) $sram_dir/lib/${master}_typ_1p20V_25C.lib
+  lappend report_corner_lib(typ) [sram_view $sram_dir/lib/${master}_typ_1p20V_25C.lib]
 }
 
 # ----------------------------------------------------------------------------
@@ -337,3 +381,8 @@ set clock_leaf_buffer        sg13g2_buf_8
 
 # Driver of a routed net still over its limits after repair_design
 set long_net_buffer          sg13g2_buf_8
+# SRAM pins get that driver within this share of their limits, which are
+# the SRAM Liberty's at the slow corner (ns, pF)
+set macro_pin_margin         0.15
+set macro_pin_slew_limit     0.5952
+set macro_pin_cap_limit      0.064

@@ -219,6 +219,49 @@ proc split_hold_loads {} {
 # with the buffers after repair_design alone.
 # Cell and net take different prefixes, since insert_buffer numbers both
 # from one counter and run q's cells took other nets' names.
+# SRAM signal pins within macro_pin_margin of the SRAM Liberty's slow
+# slew limit (inputs) or capacitance limit (outputs), whose nets are not
+# already driven by the long-net buffer
+proc sram_pins_near_limit {} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ni $::macro_masters} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq $::long_net_buffer} {
+          continue
+        }
+        set slew [get_property [sta_pin $iterm] slew_max]
+        if {$slew > (1.0 - $::macro_pin_margin) * $::macro_pin_slew_limit} {
+          lappend found $iterm
+        }
+      } elseif {[$iterm isOutputSignal]} {
+        set ::sram_report_net [string map {[ \\[ ] \\]} [plain_name $net]]
+        with_output_to_variable text {
+          report_net -digits 5 $::sram_report_net
+        }
+        set number {[0-9.]+(?:[eE][+-]?[0-9]+)?}
+        if {![regexp "Total capacitance:\\s+($number)(?:-($number))?" $text -> low high]} {
+          error "eco: no total capacitance in the report of net [$net getName]: [string range $text 0 300]"
+        }
+        set load [expr {$high eq "" ? $low : max($low, $high)}]
+        if {$load > (1.0 - $::macro_pin_margin) * $::macro_pin_cap_limit} {
+          lappend found $iterm
+        }
+      }
+    }
+  }
+  puts "eco: [llength $found] SRAM pins within [expr {round(100 * $::macro_pin_margin)}]% of their slew or capacitance limit"
+  return $found
+}
+
 proc drive_long_nets {} {
   with_output_to_variable text {
     report_check_types -max_slew -max_capacitance -violators
@@ -238,6 +281,13 @@ proc drive_long_nets {} {
       continue
     }
     dict set nets [$net getName] $net
+  }
+  # SRAM pins go in with a margin on their limits, since the nets that
+  # the ECO reroutes are estimated here and extracted only after it: on
+  # run p's round-2 test sign-off read 0.705 ns on a write data pin that a
+  # buf_2 drove over 728 um of wire, and 68.3 fF on a read data pin
+  foreach iterm [sram_pins_near_limit] {
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
   }
   set count 0
   dict for {name net} $nets {
@@ -293,9 +343,11 @@ proc plain_name {object} {
   return [string map {\\ {}} [$object getName]]
 }
 
+# Brackets are escaped in the instance's name only: an SRAM's bus pin
+# (A_DIN[16]) is not found with its index escaped
 proc sta_pin {iterm} {
-  set name "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
-  return [get_pins [string map {[ \\[ ] \\]} $name]]
+  set inst [string map {[ \\[ ] \\]} [plain_name [$iterm getInst]]]
+  return [get_pins "$inst/[[$iterm getMTerm] getName]"]
 }
 
 proc estimate_cell_nets {inst} {
@@ -334,16 +386,23 @@ if {[llength $macro_pins] == 0 || [llength $bank_pins] == 0 || $branch_root eq "
 # Round 1 sets the lead on the detailed route, and later rounds keep it:
 # on run p's ECO route the lead read 1.008 ns, and one more delay cell in
 # round 2 took it to 0.172 ns and opened 637 hold misses at the SRAM inputs.
+# Each step puts a delay cell ahead of the branch root and keeps the one of
+# macro_delay_cells that leaves the lead nearest macro_clock_lead: with
+# the 0.64 ns cell alone, run closure_eco_q kept a lead of 0.879 ns, and
+# the SRAM pins then set the low end of clk_core's skew.
+proc branch_lead {} {
+  return [expr {[mean_arrival $::bank_pins] - [mean_arrival $::macro_pins]}]
+}
 set step_count 0
 for {set step 0} {$eco_round == 1 && $step < $macro_delay_limit} {incr step} {
-  set lead [expr {[mean_arrival $bank_pins] - [mean_arrival $macro_pins]}]
+  set lead [branch_lead]
   puts [format "eco: SRAM clock lead %.3f ns against %.3f ns" $lead $macro_clock_lead]
-  if {$lead - $macro_clock_lead < $macro_delay_step / 2.0} {
+  if {$lead - $macro_clock_lead < $macro_lead_tolerance} {
     break
   }
   set root_input [$branch_root findITerm A]
   lassign [$branch_root getLocation] x y
-  insert_buffer -buffer_cell $macro_delay_cell \
+  insert_buffer -buffer_cell [lindex $macro_delay_cells 0] \
     -net [get_nets [string map {[ \\[ ] \\]} [plain_name [$root_input getNet]]]] \
     -load_pins [sta_pin $root_input] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
@@ -351,7 +410,22 @@ for {set step 0} {$eco_round == 1 && $step < $macro_delay_limit} {incr step} {
   # insert_buffer appends a number to the names it is given, so the new
   # net and cell are found through the root's input
   [$root_input getNet] setSigType CLOCK
-  estimate_cell_nets [[[$root_input getNet] getFirstOutput] getInst]
+  set delay_inst [[[$root_input getNet] getFirstOutput] getInst]
+  estimate_cell_nets $delay_inst
+  set best_cell  ""
+  set best_error 1e9
+  foreach cell $macro_delay_cells {
+    replace_cell [get_cells [string map {[ \\[ ] \\]} [plain_name $delay_inst]]] $cell
+    estimate_cell_nets $delay_inst
+    set error [expr {abs([branch_lead] - $macro_clock_lead)}]
+    puts [format "eco:   %s leaves a lead of %.3f ns" $cell [branch_lead]]
+    if {$error < $best_error} {
+      set best_cell  $cell
+      set best_error $error
+    }
+  }
+  replace_cell [get_cells [string map {[ \\[ ] \\]} [plain_name $delay_inst]]] $best_cell
+  estimate_cell_nets $delay_inst
   incr step_count
 }
 puts "eco: $step_count delay cells ahead of the SRAM branch root"
