@@ -379,6 +379,23 @@ set tm2_eco_width            25.0
 set clock_leaf_slew_slow     0.160
 set clock_leaf_buffer        sg13g2_buf_8
 
+# Setup is repaired on the routed ECO to this margin. The nets that a round
+# changes are estimated from Steiner trees and routed after it, and sign-off
+# read 0.118 ns less than round 2's estimates on run closure_eco_q (+0.010
+# against -0.108 ns) and 0.160 ns less on run p's round-2 test.
+set eco_setup_margin         0.15
+
+# Register groups of clk_core outside the window from the earliest SRAM
+# clock pin to that plus the skew target less clock_balance_margin move to
+# a tap of their tree within clock_balance_distance whose arrival, with
+# clock_balance_wire_delay per um of new wire, brings them inside; a move
+# must gain clock_balance_gain (see clock_balance.tcl)
+set clock_balance_margin     0.20
+set clock_balance_gain       0.10
+set clock_balance_distance   300.0
+set clock_balance_wire_delay 0.0004
+set clock_balance_rounds     3
+
 # Driver of a routed net still over its limits after repair_design
 set long_net_buffer          sg13g2_buf_8
 # SRAM pins get that driver within this share of their limits, which are

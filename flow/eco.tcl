@@ -430,6 +430,11 @@ for {set step 0} {$eco_round == 1 && $step < $macro_delay_limit} {incr step} {
 }
 puts "eco: $step_count delay cells ahead of the SRAM branch root"
 
+# Register groups outside the skew window of clk_core move to other taps
+# of their tree (see clock_balance.tcl), in each round on its extraction
+source flow/clock_balance.tcl
+estimate_changed_nets
+
 # ----------------------------------------------------------------------------
 # Clock leaves
 # ----------------------------------------------------------------------------
@@ -531,7 +536,7 @@ repair_design
 estimate_changed_nets
 puts [format "eco: SRAM clock lead %.3f ns after the repair of slews" \
   [expr {[mean_arrival $bank_pins] - [mean_arrival $macro_pins]}]]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
 estimate_changed_nets
 set_false_path -hold -to [get_clocks {clk_res clk_res_fwd}]
 
@@ -552,7 +557,7 @@ repair_design
 estimate_changed_nets
 drive_long_nets
 estimate_changed_nets
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
 estimate_changed_nets
 repair_timing -hold -hold_margin $hold_margin
 split_hold_loads
