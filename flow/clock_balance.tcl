@@ -163,6 +163,110 @@ proc cb_report {label low high} {
     [expr {[lindex $values end] - [lindex $values 0]}] $low $high $below $above]
 }
 
+# A subtree behind a clock gate that finds no tap in its own gated tree
+# gets a copy of its clock gate beside it, with the same enable and test
+# enable, clocked from an ungated net nearby (sign-off's logic check takes
+# cloned clock gates, and proves clock gates as enables). On run q's route
+# the gate allocator's 174 registers sat 1 mm west of the peak picker's
+# clock gate and came up to 1 ns after the picker's registers.
+proc cb_clone_gate {unit domain wanted shift first last taken trunk added_name} {
+  upvar 1 $added_name added
+  set gate   [$::block findInst [string map {/ \\/} $domain]]
+  if {$gate eq "NULL"} {
+    set gate [$::block findInst $domain]
+  }
+  if {$gate eq "NULL"} {
+    error "clock balance: no clock gate $domain"
+  }
+  set input  $::cb_unit_in([$unit getId])
+  # The gate's own delay, from its clock pin to its output
+  set gate_delay [expr {[cb_arrival [$gate findITerm GCLK]] - [cb_arrival [$gate findITerm CLK]]}]
+  set best ""
+  set best_error [expr {abs($shift)}]
+  foreach net $::cb_nets {
+    set net_id [$net getId]
+    if {$::cb_domain($net_id) ne "" || $::cb_branch($net_id) || [dict exists $taken $net_id]
+        || [dict exists $trunk $net_id]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set extra [expr {[dict exists $added $net_id] ? [dict get $added $net_id] : 0}]
+    if {[cb_loads $net] + $extra >= $::clock_cluster_size} {
+      continue
+    }
+    set reach [cb_reach $input $net]
+    if {$reach > $::clock_balance_distance} {
+      continue
+    }
+    set start [cb_arrival $driver]
+    if {![string is double -strict $start] || abs($start) > 1e3} {
+      continue
+    }
+    set guess [expr {$start + $::clock_balance_wire_delay * $reach + $gate_delay}]
+    if {abs($guess - $wanted) < $best_error} {
+      set best $net
+      set best_error [expr {abs($guess - $wanted)}]
+    }
+  }
+  if {$best eq "" || abs($shift) - $best_error < $::clock_balance_gain} {
+    puts [format "clock balance: %s (%.3f to %.3f ns) behind %s finds no tap, cloned gate included" \
+      [plain_name $unit] $first $last $domain]
+    return 0
+  }
+  set name "[string map {/ \\/} $domain]_clone_r${::eco_round}_[incr ::cb_clones]"
+  set clone [odb::dbInst_create $::block [$gate getMaster] $name]
+  foreach term {GATE SCE} {
+    [$clone findITerm $term] connect [[$gate findITerm $term] getNet]
+  }
+  [$clone findITerm CLK] connect $best
+  set gated [odb::dbNet_create $::block "${name}_gclk"]
+  $gated setSigType CLOCK
+  [$clone findITerm GCLK] connect $gated
+  set old [$input getNet]
+  $input disconnect
+  $input connect $gated
+  lassign [cb_centre $input] x y
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
+  dict incr added [$best getId]
+  puts [format "clock balance: %s (%.3f to %.3f ns) behind %s moved to clone %s on %s, %.0f um away, wanted %+.3f ns" \
+    [plain_name $unit] $first $last $domain $name [plain_name $best] [cb_reach [$clone findITerm CLK] $best] $shift]
+  foreach net [list $old $best $gated [[$gate findITerm GATE] getNet] [[$gate findITerm SCE] getNet]] {
+    est::estimate_parasitic_net [sta_net $net]
+  }
+  return 1
+}
+# The highest units below a net whose register pins reach outside the
+# window and whose spread fits it
+proc cb_eligible_below {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach unit $::cb_children([$net getId]) {
+      set id [$unit getId]
+      if {$::cb_branch([$::cb_unit_out($id) getId]) || $::range($id) eq {}} {
+        continue
+      }
+      lassign $::range($id) first last
+      if {$last <= $::high && $first >= $::low} {
+        continue
+      }
+      if {$last - $first <= $::room} {
+        lappend found $unit
+      } else {
+        lappend queue $::cb_unit_out($id)
+      }
+    }
+  }
+  return $found
+}
+set cb_clones 0
+
 set cb_skew [lindex $clock_targets [expr {[lsearch -exact $clock_targets clk_core] + 2}]]
 set cb_moves 0
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {
@@ -197,24 +301,7 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
 
   # The highest units outside the window whose spread fits it; the SRAM
   # branch stays as the lead step left it
-  set picked {}
-  set queue [list $cb_root]
-  while {[llength $queue]} {
-    set net   [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach unit $cb_children([$net getId]) {
-      set id [$unit getId]
-      if {$cb_branch([$cb_unit_out($id) getId]) || $range($id) eq {}} {
-        continue
-      }
-      lassign $range($id) first last
-      if {($last > $high || $first < $low) && $last - $first <= $room} {
-        lappend picked $unit
-      } else {
-        lappend queue $cb_unit_out($id)
-      }
-    }
-  }
+  set picked [cb_eligible_below $cb_root]
 
   # A picked subtree is no tap for another one, since both move
   set taken [dict create]
@@ -225,7 +312,11 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   }
   set added [dict create]
   set moved 0
-  foreach unit $picked {
+  # A unit that finds no tap hands its turn to the highest units below it
+  set work $picked
+  while {[llength $work]} {
+    set unit [lindex $work 0]
+    set work [lrange $work 1 end]
     set id    [$unit getId]
     set input $cb_unit_in($id)
     lassign $range($id) first last
@@ -267,11 +358,13 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
         set best_error [expr {abs($guess - $wanted)}]
       }
     }
-    if {$best eq "" || abs($shift) - $best_error < $clock_balance_gain} {
-      continue
-    }
     set old [$input getNet]
-    if {[cb_loads $old] <= 1} {
+    if {$best eq "" || abs($shift) - $best_error < $clock_balance_gain || [cb_loads $old] <= 1} {
+      if {$domain ne "" && [cb_clone_gate $unit $domain $wanted $shift $first $last $taken $trunk added]} {
+        incr moved
+      } else {
+        lappend work {*}[cb_eligible_below $cb_unit_out($id)]
+      }
       continue
     }
     $input disconnect
