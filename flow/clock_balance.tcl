@@ -39,7 +39,7 @@ proc cb_walk {} {
   set ::cb_root  $root
   set ::cb_nets  [list $root]
   set ::cb_units {}
-  foreach name {cb_domain cb_children cb_sinks cb_unit_in cb_unit_out cb_branch} {
+  foreach name {cb_domain cb_children cb_sinks cb_unit_in cb_unit_out cb_branch cb_gate} {
     array unset ::$name
   }
   set ::cb_domain([$root getId]) ""
@@ -66,6 +66,7 @@ proc cb_walk {} {
       } elseif {[string match sg13g2_slgcp_* $master] && $term eq "CLK"} {
         set next   [[$inst findITerm GCLK] getNet]
         set domain [plain_name $inst]
+        set ::cb_gate($domain) $inst
       } elseif {$term eq "CLK" && [$inst findITerm Q] ne "NULL"} {
         lappend ::cb_sinks($id) $iterm
         continue
@@ -171,13 +172,12 @@ proc cb_report {label low high} {
 # clock gate and came up to 1 ns after the picker's registers.
 proc cb_clone_gate {unit domain wanted shift first last taken trunk added_name} {
   upvar 1 $added_name added
-  set gate   [$::block findInst [string map {/ \\/} $domain]]
-  if {$gate eq "NULL"} {
-    set gate [$::block findInst $domain]
-  }
-  if {$gate eq "NULL"} {
+  # Found by the walk: odb escapes the brackets of a name as well as its
+  # slashes (u_core/fine_bank[7]... is not found by its plain name)
+  if {![info exists ::cb_gate($domain)]} {
     error "clock balance: no clock gate $domain"
   }
+  set gate $::cb_gate($domain)
   set input  $::cb_unit_in([$unit getId])
   # The gate's own delay, from its clock pin to its output
   set gate_delay [expr {[cb_arrival [$gate findITerm GCLK]] - [cb_arrival [$gate findITerm CLK]]}]
@@ -216,7 +216,7 @@ proc cb_clone_gate {unit domain wanted shift first last taken trunk added_name} 
       [plain_name $unit] $first $last $domain]
     return 0
   }
-  set name "[string map {/ \\/} $domain]_clone_r${::eco_round}_[incr ::cb_clones]"
+  set name "[$gate getName]_clone_r${::eco_round}_[incr ::cb_clones]"
   set clone [odb::dbInst_create $::block [$gate getMaster] $name]
   foreach term {GATE SCE} {
     [$clone findITerm $term] connect [[$gate findITerm $term] getNet]
