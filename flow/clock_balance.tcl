@@ -116,6 +116,14 @@ proc cb_below {net} {
   return [list $pins $nets]
 }
 
+# The tree builder gives the trunk's and some gated trees' nets a
+# non-default rule, and estimating such a net stopped OpenROAD
+# (computeAverageCutResistance, run r's round 2): they neither lose nor
+# gain a load here
+proc cb_ruled {net} {
+  return [expr {[$net getNonDefaultRule] ne "NULL"}]
+}
+
 proc cb_loads {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -179,6 +187,9 @@ proc cb_clone_gate {unit domain wanted shift first last taken trunk added_name} 
   }
   set gate $::cb_gate($domain)
   set input  $::cb_unit_in([$unit getId])
+  if {[cb_ruled [$input getNet]] || [cb_loads [$input getNet]] <= 1} {
+    return 0
+  }
   # The gate's own delay, from its clock pin to its output
   set gate_delay [expr {[cb_arrival [$gate findITerm GCLK]] - [cb_arrival [$gate findITerm CLK]]}]
   set best ""
@@ -186,7 +197,7 @@ proc cb_clone_gate {unit domain wanted shift first last taken trunk added_name} 
   foreach net $::cb_nets {
     set net_id [$net getId]
     if {$::cb_domain($net_id) ne "" || $::cb_branch($net_id) || [dict exists $taken $net_id]
-        || [dict exists $trunk $net_id]} {
+        || [dict exists $trunk $net_id] || [cb_ruled $net]} {
       continue
     }
     set driver [$net getFirstOutput]
@@ -333,7 +344,7 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     foreach net $cb_nets {
       set net_id [$net getId]
       if {$cb_domain($net_id) ne $domain || $cb_branch($net_id) || [dict exists $taken $net_id]
-          || [dict exists $trunk $net_id] || $net eq [$input getNet]} {
+          || [dict exists $trunk $net_id] || $net eq [$input getNet] || [cb_ruled $net]} {
         continue
       }
       set driver [$net getFirstOutput]
@@ -359,7 +370,8 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
       }
     }
     set old [$input getNet]
-    if {$best eq "" || abs($shift) - $best_error < $clock_balance_gain || [cb_loads $old] <= 1} {
+    if {$best eq "" || abs($shift) - $best_error < $clock_balance_gain || [cb_loads $old] <= 1
+        || [cb_ruled $old]} {
       if {$domain ne "" && [cb_clone_gate $unit $domain $wanted $shift $first $last $taken $trunk added]} {
         incr moved
       } else {
