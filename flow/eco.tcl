@@ -430,11 +430,6 @@ for {set step 0} {$eco_round == 1 && $step < $macro_delay_limit} {incr step} {
 }
 puts "eco: $step_count delay cells ahead of the SRAM branch root"
 
-# Register groups outside the skew window of clk_core move to other taps
-# of their tree (see clock_balance.tcl), in each round on its extraction
-source flow/clock_balance.tcl
-estimate_changed_nets
-
 # ----------------------------------------------------------------------------
 # Clock leaves
 # ----------------------------------------------------------------------------
@@ -533,6 +528,14 @@ proc design_is_routed {args} {
 drive_long_nets
 estimate_changed_nets
 repair_design
+estimate_changed_nets
+
+# Register groups outside the skew window of clk_core move to other taps
+# of their tree (see clock_balance.tcl), in each round on its extraction.
+# Only after a resizer command: estimating a net before any had run
+# stopped OpenROAD in computeAverageCutResistance (run r's round 2, where
+# no delay cell goes in ahead of this).
+source flow/clock_balance.tcl
 estimate_changed_nets
 puts [format "eco: SRAM clock lead %.3f ns after the repair of slews" \
   [expr {[mean_arrival $bank_pins] - [mean_arrival $macro_pins]}]]
