@@ -117,8 +117,9 @@ No.  Failing case                                Severity  Fix                  
      the resistive lower layers with a                     Metal3 was added after run                global routes of
      repeater every 200 um.                                closure_eco_q, whose leaves in the        closure_eco_q's tree
                                                            channels went over the SRAMs (skew        (see the specification's
-                                                           2.29 ns). The buffered trunk along the    clock distribution)
-                                                           channels is not built.
+                                                           2.29 ns). The buffered trunk along the    clock distribution);
+                                                           channels is not built.                    closure_s (skew 1.64
+                                                                                                     ns, runs/closure_s.rst)
 ===  ==========================================  ========  ========================================  ======================
 
 ===================

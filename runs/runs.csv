@@ -39,3 +39,7 @@ closure_fastroute_p,2026-12-25,ecb5e6c,detailed route (global route by FastRoute
 closure_fastroute_p_eco,2026-12-25,ecb5e6c,final (ECO and its route with one antenna round; figures of signoff_p_part),-0.726,-9.64,-0.107,47,6,949802
 closure_eco_q,2026-12-25,234c00e,detailed route (pad straps clear of the other net; otherwise as run p; 12 passes),-0.880,-1.39,-,47,4,-
 closure_eco_q_final,2026-12-25,234c00e,final (two ECO rounds; via stacks under router shorts removed; TopMetal2 IR ECO; figures of signoff_q),-0.108,-0.128,0.036,47,0,951890
+closure_r_groute,2026-12-25,f86aacb,global route (flow of run q: clock routes on Metal4 and Metal5),-0.880,-,-,47,-,-
+closure_s_groute,2026-12-25,3b14168,global route (clock routes on Metal3 to Metal5; SRAM views with their limits),-0.250,-,-,0,-,-
+closure_r_final,2026-12-25,f86aacb+de956e1+1faaca5,final (ECO rounds of de956e1 and 1faaca5, clock balance with cloned gates in round 2; figures of signoff_r_part; clk_core skew 2.130 ns),-0.017,-,-0.081,47,8,-
+closure_s_final,2026-12-25,3b14168+4a25ebf+1faaca5,final (ECO rounds of 4a25ebf and 1faaca5, clock balance with cloned gates; figures of signoff_s_part; clk_core skew 1.639 ns),-0.310,-0.310,0.033,0,4,-

@@ -8,41 +8,47 @@ histogram with the transmitted code, picks and interpolates the peaks, sends dep
 
 ![Routed chip](runs/final_chip.png)
 
-The picture is the final database of run closure_eco_q (the flow of commit 234c00e, built from an empty build folder):
-the placement and routes of run p, the pad straps clear of the other net, two ECO rounds on extracted routes, the via
-stacks under three router shorts removed and the TopMetal2 grid stripes widened for IR drop. Its run record is
-runs/closure_eco_q.rst; the IR ECO's record is runs/ir_hotspot.rst.
+The picture is the final database of run closure_s, built with `make signoff` from an empty build folder in a clean
+clone: synthesis to detailed route with the flow of commit 3b14168, ECO round 1 with 4a25ebf, round 2 and the later
+stages with 1faaca5 (each pulled into the clone before its round began; see runs/closure_s.rst). Its clock routes
+use Metal3 to Metal5, the flow reads the SRAM views with their pin limits, and the ECO sets the SRAM clock lead in
+finer steps and balances clk_core on the routed trees.
 
 ## Targets and results
 
-The chip is **not signed off**. signoff_q is the full sign-off run of closure_eco_q's final database and GDS
-(recorded in runs/signoff.csv). It passes every check except slack and electrical, which stay open; routing, antenna,
-drc and lvs failed in that run only on pending rows left from run p, under which nothing failed (those rows are
-removed). The table gives each target with its measured figure and the run that made it.
+The chip is **not signed off**. signoff_s, the full sign-off run of closure_s's final database and GDS (recorded in
+runs/signoff.csv), ends SIGNOFF OPEN: every check passes except slack and electrical, which stand in signoff/pending.
+`make signoff` also misses the specification's clk_core and clk_apb skews (flow/clock_report.tcl). Its own scripts
+after the utilization ran by hand on the same build: the sub-make of the checks read the ECO stamps anew, found
+round 1's inputs changed by the commits pulled in after it, and began that round again, and was stopped before it
+wrote anything but the stamp (runs/closure_s.rst). The table gives each
+target with its measured figure and the run that made it; run closure_eco_q (signoff_q, the flow of 234c00e) is the
+one before.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, OCV 5%, func and mbist | WNS >= 0 | -0.108 ns, 2 endpoints (APB slave to register file through ECO buffers on detoured wire); shift +1.73 ns | signoff_q |
-| Hold, every mode and corner | >= 0 | met: +0.036 ns at fast, +0.31 ns at slow; output hold met | signoff_q |
-| Recovery and removal | >= 0 | met | signoff_q |
-| Clock pin slew, typical corner; port-register skew | <= 150 ps; sign-off's bars | met: every item of the clocks check passes (105 ps worst at typical) | signoff_q, flow/clock_report.tcl |
-| Clock insertion and skew, slow corner (specification's targets) | clk_core 5.0 and 1.5 ns, clk_apb 4.0 and 0.6 ns | clk_core 4.26 ns and **2.29 ns** (SRAM pins 1.97 ns to gate allocator registers 4.26 ns), clk_apb 2.31 and 0.28 ns; clk_res and clk_sns met | closure_eco_q (flow/clock_report.tcl) |
-| Flyback readout | <= 30,000 cycles | 28,812 cycles | signoff_q bench |
-| Lost events at full link rate | 0 | 0 | signoff_q bench |
-| Static IR drop per rail at the virus power | <= 1.6% | VDD 0.222% (2.67 mV), VSS 0.205% (2.46 mV) at virus_events (78.1 mW), after the TopMetal2 ECO; on run p's database the ECO took VDD from 0.296% to 0.214% | signoff_q, runs/ir_hotspot.rst |
-| Slew, capacitance, fanout | none over the limits | 32 slew and 2 capacitance misses at slow (gate map register map_word[46] drives 548 fF of detoured wire) | signoff_q |
-| Hold buffers | < 10% of cell area | 2.62% | closure_eco_q final (flow/hold_share.py) |
-| Core utilization | 53% at the floorplan | 53.0% floorplan, 56.8% placed, 59.1% final | closure_eco_q (flow/utilization.py) |
-| Instances | about 31,000 | 38,601 at synthesis (38,496 standard cells without buffers and ties, 13 macros, 92 pads); 51,321 standard cells and macros in the final database, fill and pads left out | closure_rtl_k, closure_eco_q |
-| Die | at most 8,211,300 um2 | 3,020 x 2,700 um = 8,154,000 um2 | signoff_q |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 (the bank model's stuck cell catches mutants 9, 26 and 27) | signoff_q |
-| Coverage | 90% lines and branches | pass | signoff_q |
-| Router markers, shorts | none | no short in sign-off's trace; the router's 3 Metal3 shorts to the grid's via stacks are cleared by removing those stacks | signoff_q |
-| Antenna | none | none | signoff_q |
-| Signal nets without wires | none | 0 of 51,552 (flow/route_opens.py) | closure_eco_q |
-| DRC | clean | clean, density included (the kit's extra rules not run, as sign-off decides at this size) | signoff_q |
-| RTL against the final netlist, LVS | pass, clean | pass, clean | signoff_q |
-| Scan shift, memory BIST on the final netlist | pass | SCAN PASS (1,033 shift cycles), BIST PASS (all 13 macros), FOURSTATE PASS | closure_eco_q |
+| Setup, slow corner, OCV 5%, func and mbist | WNS >= 0 | **-0.310 ns**, 1 endpoint (fine_bank[2] modify_addr[0] to the SRAM's B_DIN[8], behind its 1.70 ns slew); run q: -0.108 ns, 2 endpoints | signoff_s |
+| Hold, every mode and corner | >= 0 | met: +0.033 ns at fast | signoff_s |
+| Recovery and removal | >= 0 | met | signoff_s |
+| Clock pin slew, typical corner; port-register skew | <= 150 ps; sign-off's bars | met: every item of the clocks check passes (126 ps worst at typical) | signoff_s |
+| Clock insertion and skew, slow corner (specification's targets) | clk_core 5.0 and 1.5 ns, clk_apb 4.0 and 0.6 ns | clk_core 3.94 ns and **1.639 ns** (SRAM pins 2.303 ns to bank registers 3.926 ns and others 3.943 ns; run q 2.289 ns); clk_apb 2.40 ns and **0.722 ns** (the APB reset synchronizer's two registers, run q 0.28 ns); clk_res and clk_sns met | closure_s (flow/clock_report.tcl) |
+| Flyback readout | <= 30,000 cycles | 28,812 cycles | signoff_s bench |
+| Lost events at full link rate | 0 | 0 | signoff_s bench |
+| Static IR drop per rail at the virus power | <= 1.6% | VDD 0.226% (2.71 mV), VSS 0.207% (2.48 mV) at virus_events (78.3 mW), after the TopMetal2 ECO; on run p's database the ECO took VDD from 0.296% to 0.214% | signoff_s, runs/ir_hotspot.rst |
+| Slew, capacitance, fanout | none over the limits | **24 slew misses** at slow (6 typical, 3 fast): fine_bank[2]'s write data pins (B_DIN[8] 1.70 ns against 0.595 ns), the clk_core pad's net (1.23 ns against 1.0 ns) and enable and scan-enable nets loaded by the ECO's cloned clock gates; no capacitance miss; run q: 32 slew, 2 capacitance | signoff_s |
+| Hold buffers | < 10% of cell area | 3.07% | closure_s final (flow/hold_share.py) |
+| Core utilization | 53% at the floorplan | 53.0% floorplan, 56.8% placed, 59.2% final | closure_s (flow/utilization.py) |
+| Instances | about 31,000 | 38,601 at synthesis (38,496 standard cells without buffers and ties, 13 macros, 92 pads) | closure_rtl_k |
+| Die | at most 8,211,300 um2 | 3,020 x 2,700 um = 8,154,000 um2 | signoff_s |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 (survivors 29, 96, 102, 107, 108 in tests/cases/README.rst) | signoff_s |
+| Coverage | 90% lines and branches | pass | signoff_s |
+| Router markers, shorts | none | no short in sign-off's trace; 4 router shorts to a supply at the grid's via stacks cleared by removing 2 stacks | signoff_s, closure_s final_fixes log |
+| Antenna | none | none | signoff_s |
+| Signal nets without wires | none | 0 of 51,854 (flow/route_opens.py) | closure_s |
+| Global route overflow | 0 | 0 gcells (run q: 47) | closure_s |
+| DRC | clean | clean, density included (the kit's extra rules not run, as sign-off decides at this size) | signoff_s |
+| RTL against the final netlist, equivalence, LVS | pass, pass, clean | pass (cloned clock gates included), pass, clean | signoff_s |
+| Scan shift, memory BIST on the final netlist | pass | SCAN PASS (1,033 shift cycles), BIST PASS (all 13 macros), FOURSTATE PASS | closure_s |
 
 Core rectangle (fixed at the RTL freeze): 2,346.72 um x 2,026.08 um, lower left at (336.48, 336.42) um. Die:
 3,020 um x 2,700 um.
@@ -97,28 +103,36 @@ hand-off views (`make views`, doc/pads.rst, doc/integration.rst), and these clas
 check, the seal ring clear of the corner pads, the Metal1 and N-well spacing along the macro edges, the TopVia2 arrays
 of the grid, every density rule, the shift-mode hold at the chain heads and the port-register skew, routed reports on
 the extracted parasitics per corner, clock pin slew, the result port's output hold and the global route by FastRoute
-over blocked macros. Run closure_eco_q (signoff_q) adds, all passing in sign-off: hold in every mode and corner, no
+over blocked macros. Run closure_eco_q (signoff_q) added, all passing in sign-off: hold in every mode and corner, no
 short (pad straps clear of the other net's stripes, via stacks under router shorts removed), no antenna net, drc and
-lvs clean on the new GDS, ir after the TopMetal2 ECO (VDD 0.222%), mutants at 29 of 30 with a stuck cell planted in
-the bank model, and the scan shift and BIST simulations on the final netlist.
+lvs clean on the new GDS, ir after the TopMetal2 ECO, mutants at 29 of 30 with a stuck cell planted in the bank
+model, and the scan shift and BIST simulations on the final netlist. Run closure_s (signoff_s) keeps all of these and
+adds: `make signoff` from an empty build folder in a clean clone (with the ECO's commits pulled in before each of
+its rounds, and the last four own scripts run by hand, as above); clock routes on Metal3 to Metal5,
+with no global-route overflow (47 gcells before) and setup at global route 0.63 ns better; the SRAM views read with
+their pin limits; no capacitance miss; the SRAM clock lead set in finer steps.
 
 Open (each sign-off item stands in signoff/pending with its figure):
 
-- Setup -0.108 ns at the slow corner (2 endpoints) and 32 slew and 2 capacitance misses, all on nets that the ECO's
-  routes took around the gate map. The long-net buffers come after repair_design, which has by then counted such a
-  net at its Steiner length (map_word[46] drives 548 fF). After run q the flow places them ahead of repair_design and
-  setup repair removes no buffer (commit after 359a3eb). On run p's round-2 test database (ecor3) 36 nets then got the
-  buffer, all 37 stayed to the end and map_word[46] drives only its buffer, with the ECO's own figures at setup
-  +0.01 ns and hold +0.08 ns. Routed and checked by sign-off's --only run (signoff_ecor3), its slew misses at slow
-  fell from 32 to 22 against the same test with the earlier eco.tcl, the worst from 3.575 ns to 0.705 ns at an SRAM
-  input; no full run has used it yet. Keeping the buffers by dont_touch instead stopped hold repair (RSZ-3009).
-- The specification's clk_core skew target (1.5 ns) is missed at 2.29 ns, from the SRAM clock pins (1.97 ns, on
-  their planned early branch) to the gate allocator's registers (4.26 ns), and `make signoff` fails on it through
-  flow/clock_report.tcl. The buffered clock trunk has not been built.
-- Global route overflow is 47 gcells after the first global route (not zero).
-- `make signoff` was not run in one piece on a clean checkout: its parts ran side by side on run q by their own make
-  targets. The cause of run q's cell and net name clash (one prefix for both in eco.tcl) is fixed after the run and not
-  yet run in a full flow; flow/final_fixes.tcl still renames any such cell.
+- Setup -0.310 ns (1 endpoint) and 24 slew misses at the slow corner (runs/closure_s.rst). fine_bank[2]'s write data
+  pins are driven from the channel north of the macro around it to its south pin edge (B_DIN[8]: 3,035 um of route,
+  1.70 ns of slew), which a buffer at the driver cannot mend: the bank's write pipeline must stand at the pin edge.
+  The clk_core pad's net now carries the SRAM lead's delay cell (sg13g2_buf_2) and three diodes instead of the
+  branch's sg13g2_buf_16 root, and misses its 1.0 ns limit (1.23 ns at wire25584/A). The ECO's cloned clock gates load
+  enable and scan-enable nets over their limit (fine_bank[6] GATE 1.27 ns).
+- The specification's clk_core skew target (1.5 ns) is missed at 1.639 ns (run q 2.289 ns), and `make signoff` fails
+  on it through flow/clock_report.tcl. Three attempts: the SRAM branch with its planned lead (earlier runs); Metal3
+  for the clock routes with the lead set in finer steps (the route's skew 2.278 to 1.936 ns, the earliest SRAM pin
+  0.48 ns later after the ECO); and the routed balance of flow/clock_balance.tcl with cloned clock gates, which did
+  not lower the latest pin on either run (it rose 0.185 ns from route to final on run s, 0.155 ns on run r, where 21
+  clones also left 3 hold misses in the gate allocator). The latest pins are now bank registers (to 3.926 ns) and the
+  lead reads 1.0 ns on the routed trees against the 0.6 ns that round 1 set on estimates. The buffered clock trunk
+  has not been built.
+- clk_apb's skew is 0.722 ns against 0.6 ns on run s (0.289 ns on run r): the APB reset synchronizer's two
+  registers come at 2.404 ns through a 600 um hop north in the macro column gap (wire25657, 0.64 ns), the rest by
+  1.834 ns. Not yet traced to a cause.
+- flow/clock_balance.tcl stays in the flow as run s used it, though it gained nothing on the routed chip; its clones
+  cause the enable-net slew misses above.
 - Release 1.0 is not made, since the chip is not signed off.
 - About 38,600 instances against the planned 31,000, with LANES at the floor of 26 (specification, Readout time and
   lanes).
