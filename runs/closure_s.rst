@@ -129,6 +129,16 @@ Lines of the open checks, cut at the first two pins::
     OPEN  slack        45 of 47 items passed, 274 s
             fail setup/func/slow_1p08V_125C: -0.30979 ns (at least 0), u_core/fine_bank[2].u_hist_bank/modify_addr[0]_reg/Q to u_core/fine_bank[2].u_hist_bank/u_sram/u_macro/B_DIN[8]; 1 of 16246 endpoints miss, by 0.3098 ns in all
 
+Worst setup and hold path of each mode, from the slack check's items (slack, start and end)::
+
+    setup func  slow  -0.310 ns  fine_bank[2] modify_addr[0]_reg/Q to fine_bank[2] u_sram/u_macro/B_DIN[8]
+    hold  func  fast  +0.033 ns  u_event_router chan_addr[11]_reg/Q to fine_bank[6] request_addr[2]_reg/D
+    hold  func  slow  +0.183 ns  u_gate_map check1_data[3]_reg/Q to check2_data[3]_reg/SCD
+    setup mbist slow  -0.310 ns  as func
+    hold  mbist fast  +0.033 ns  as func
+    setup shift slow  +4.833 ns  rst_n to ANTENNA_60/A
+    hold  shift fast  +0.033 ns  as func
+
 The other slow-corner slew misses, from the check's max_slew report: B_DIN[1] and B_DIN[5] of fine_bank[2]; the
 clk_core pad's net (wire25584/A 1.23 ns, the lead's delay cell clk_macro_delay_r1_027289/A and three diodes beside
 it, 1.23 to 1.27 ns, against 1.0 ns); the enable pins of fine_bank[6]'s clock gate and of its clone (1.27 ns) and
