@@ -158,7 +158,7 @@ $(B)/groute.stamp: $(B)/cts.odb FORCE
 $(B)/droute.stamp: $(B)/groute.odb FORCE
 	@$(STAMP) $@ $< flow/droute.tcl flow/views.tcl "$(CONFIG):Kit views,Routing"
 
-ECO_FILES := $(SDC_ALL) flow/eco.tcl flow/clock_balance.tcl flow/eco_route.tcl flow/port_layer.tcl flow/extract.tcl flow/read_constraints.tcl flow/views.tcl \
+ECO_FILES := $(SDC_ALL) flow/eco.tcl flow/eco_route.tcl flow/port_layer.tcl flow/extract.tcl flow/read_constraints.tcl flow/views.tcl \
   "$(CONFIG):Kit views,Synthesis,Placement,Clock tree,Routing,Routed ECO"
 
 $(B)/eco1.stamp: $(B)/route.odb $(B)/route.spef FORCE

@@ -265,8 +265,8 @@ set macro_root_buffer        sg13g2_buf_16
 set macro_group_distance     150.0
 set macro_tap_distance       500.0
 
-# The routed ECO brings the lead back with delay cells ahead of the branch
-# root, at most four
+# The routed ECO brings the lead back with delay cells between the branch
+# root and a drive buffer of the root's size, at most four a round
 set macro_delay_cell         sg13g2_dlygate4sd3_1
 set macro_delay_limit        4
 # Each step keeps the one of these cells that leaves the lead nearest its
@@ -384,17 +384,6 @@ set clock_leaf_buffer        sg13g2_buf_8
 # read 0.118 ns less than round 2's estimates on run closure_eco_q (+0.010
 # against -0.108 ns) and 0.160 ns less on run p's round-2 test.
 set eco_setup_margin         0.15
-
-# Register groups of clk_core outside the window from the earliest SRAM
-# clock pin to that plus the skew target less clock_balance_margin move to
-# a tap of their tree within clock_balance_distance whose arrival, with
-# clock_balance_wire_delay per um of new wire, brings them inside; a move
-# must gain clock_balance_gain (see clock_balance.tcl)
-set clock_balance_margin     0.20
-set clock_balance_gain       0.10
-set clock_balance_distance   300.0
-set clock_balance_wire_delay 0.0004
-set clock_balance_rounds     3
 
 # Driver of a routed net still over its limits after repair_design
 set long_net_buffer          sg13g2_buf_8

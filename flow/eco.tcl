@@ -383,34 +383,73 @@ set branch_root [$block findInst clk_macro_root]
 if {[llength $macro_pins] == 0 || [llength $bank_pins] == 0 || $branch_root eq "NULL"} {
   error "eco: SRAM clock pins, bank registers or the SRAM branch root not found"
 }
-# Round 1 sets the lead on the detailed route, and later rounds keep it:
-# on run p's ECO route the lead read 1.008 ns, and one more delay cell in
-# round 2 took it to 0.172 ns and opened 637 hold misses at the SRAM inputs.
-# Each step puts a delay cell ahead of the branch root and keeps the one of
-# macro_delay_cells that leaves the lead nearest macro_clock_lead: with
-# the 0.64 ns cell alone, run closure_eco_q kept a lead of 0.879 ns, and
-# the SRAM pins then set the low end of clk_core's skew.
+# Each step puts a delay cell ahead of the branch's drive buffer and keeps
+# the one of macro_delay_cells that leaves the lead nearest
+# macro_clock_lead: with the 0.64 ns cell alone, run closure_eco_q kept a
+# lead of 0.879 ns, and the SRAM pins then set the low end of clk_core's
+# skew. Every round sets the lead on its own extraction, since run s read
+# 0.95 to 1.0 ns in round 2 after round 1 had set 0.64 ns on estimates.
 proc branch_lead {} {
   return [expr {[mean_arrival $::bank_pins] - [mean_arrival $::macro_pins]}]
 }
+
+# The delay cells stand between the branch root and a drive buffer of the
+# root's size, which takes the root's loads. On run s they stood ahead of
+# the root on the clk_core pad's net, whose slew then missed its limit
+# (1.23 ns at the register tree's first buffer).
+proc signal_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {
+    [$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]
+}
+
+proc branch_drive {} {
+  set output [$::branch_root findITerm X]
+  while {true} {
+    set loads [signal_loads [$output getNet]]
+    if {[llength $loads] != 1} {
+      return ""
+    }
+    set inst   [[lindex $loads 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq $::macro_root_buffer} {
+      return $inst
+    }
+    if {$master ni $::macro_delay_cells} {
+      return ""
+    }
+    set output [$inst findITerm X]
+  }
+}
+
 set step_count 0
-for {set step 0} {$eco_round == 1 && $step < $macro_delay_limit} {incr step} {
+for {set step 0} {$step < $macro_delay_limit} {incr step} {
   set lead [branch_lead]
   puts [format "eco: SRAM clock lead %.3f ns against %.3f ns" $lead $macro_clock_lead]
   if {$lead - $macro_clock_lead < $macro_lead_tolerance} {
     break
   }
-  set root_input [$branch_root findITerm A]
   lassign [$branch_root getLocation] x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set drive [branch_drive]
+  if {$drive eq ""} {
+    set root_net [[$branch_root findITerm X] getNet]
+    insert_buffer -buffer_cell $macro_root_buffer \
+      -net [get_nets [string map {[ \\[ ] \\]} [plain_name $root_net]]] \
+      -load_pins [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? [sta_pin $iterm] : [continue]}}] \
+      -location $location -buffer_name clk_macro_drive_r${eco_round} -net_name clk_macro_drive_net_r${eco_round}
+    set drive [[lindex [signal_loads $root_net] 0] getInst]
+    [[$drive findITerm X] getNet] setSigType CLOCK
+    estimate_cell_nets $drive
+  }
+  set drive_input [$drive findITerm A]
   insert_buffer -buffer_cell [lindex $macro_delay_cells 0] \
-    -net [get_nets [string map {[ \\[ ] \\]} [plain_name [$root_input getNet]]]] \
-    -load_pins [sta_pin $root_input] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -net [get_nets [string map {[ \\[ ] \\]} [plain_name [$drive_input getNet]]]] \
+    -load_pins [sta_pin $drive_input] -location $location \
     -buffer_name clk_macro_delay_r${eco_round}_$step -net_name clk_macro_delay_net_r${eco_round}_$step
   # insert_buffer appends a number to the names it is given, so the new
-  # net and cell are found through the root's input
-  [$root_input getNet] setSigType CLOCK
-  set delay_inst [[[$root_input getNet] getFirstOutput] getInst]
+  # net and cell are found through the drive buffer's input
+  [$drive_input getNet] setSigType CLOCK
+  set delay_inst [[[$drive_input getNet] getFirstOutput] getInst]
   estimate_cell_nets $delay_inst
   set best_cell  ""
   set best_error 1e9
@@ -428,7 +467,7 @@ for {set step 0} {$eco_round == 1 && $step < $macro_delay_limit} {incr step} {
   estimate_cell_nets $delay_inst
   incr step_count
 }
-puts "eco: $step_count delay cells ahead of the SRAM branch root"
+puts "eco: $step_count delay cells ahead of the SRAM branch's drive buffer"
 
 # ----------------------------------------------------------------------------
 # Clock leaves
@@ -530,13 +569,6 @@ estimate_changed_nets
 repair_design
 estimate_changed_nets
 
-# Register groups outside the skew window of clk_core move to other taps
-# of their tree (see clock_balance.tcl), in each round on its extraction.
-# Only after a resizer command: estimating a net before any had run
-# stopped OpenROAD in computeAverageCutResistance (run r's round 2, where
-# no delay cell goes in ahead of this).
-source flow/clock_balance.tcl
-estimate_changed_nets
 puts [format "eco: SRAM clock lead %.3f ns after the repair of slews" \
   [expr {[mean_arrival $bank_pins] - [mean_arrival $macro_pins]}]]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
