@@ -262,6 +262,22 @@ proc sram_pins_near_limit {} {
   return $found
 }
 
+# A net to one SRAM pin gets its buffer in front of the pin, a row past the
+# pin keep-out. At the driver it could not mend a net routed round the
+# macro (run s: fine_bank[2]'s B_DIN[8], 1.70 ns behind a buf_16 at the
+# driver north of the macro, with the pin on its south edge).
+proc sram_pin_front {iterm} {
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found x y
+  set clear [expr {round(($::pin_keepout + $::row_height) * $::dbu)}]
+  if {$y - [$box yMin] < [$box yMax] - $y} {
+    set y [expr {[$box yMin] - $clear}]
+  } else {
+    set y [expr {[$box yMax] + $clear}]
+  }
+  return [list $x $y]
+}
+
 proc drive_long_nets {} {
   with_output_to_variable text {
     report_check_types -max_slew -max_capacitance -violators
@@ -300,6 +316,10 @@ proc drive_long_nets {} {
       continue
     }
     lassign [$driver getAvgXY] found x y
+    set load [lindex $loads 0]
+    if {[llength $loads] == 1 && [[[$load getInst] getMaster] getName] in $::macro_masters} {
+      lassign [sram_pin_front $load] x y
+    }
     insert_buffer -buffer_cell $::long_net_buffer -net [sta_net $net] \
       -load_pins [lmap iterm $loads {sta_pin $iterm}] \
       -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
