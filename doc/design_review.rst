@@ -11,8 +11,8 @@ Findings
 The architecture was reviewed before any design work by working concrete cases through it and recomputing its budgets,
 and the later changes to the architecture were reviewed in the same way. Every fault that could be shown with a failing
 case was fixed in the architecture. The table gives each finding with its severity, the fix and the testbench run
-(``+test=NAME``) or check that covers it. Rows 12 and 13 come from the second review, and rows 15 to 19 from the
-first full sign-off.
+(``+test=NAME``) or check that covers it. Rows 12 and 13 come from the second review, rows 15 to 19 from the
+first full sign-off, and row 20 from run s.
 
 ===  ==========================================  ========  ========================================  ======================
 No.  Failing case                                Severity  Fix                                       Covered by
@@ -90,18 +90,18 @@ No.  Failing case                                Severity  Fix                  
                                                                                                      signoff_q_readout);
                                                                                                      INIT length checked in
                                                                                                      every run
-14   The 75 um bank channel offers 41,000 um2    serious   The channels are 150 um wide (53% full),  Placement count of
-     per column half against about 49,000 um2              and placement holds each bank's cells in  nets across a macro
-     of pipeline for its two banks, so part of             the channel half of its pair. The south   (flow/macro_crossings
-     each pipeline is placed across a macro                strip shrinks to about 80 um.             .py), global route
+14   The 75 um bank channel offers 41,000 um2    serious   The channels are 150 um wide. The bank    Placement count of
+     per column half against about 49,000 um2              regions meant to hold each bank's cells   nets across a macro
+     of pipeline for its two banks, so part of             in its channel have no effect (row 20).   (flow/macro_crossings
+     each pipeline is placed across a macro                The south strip shrinks to about 80 um.   .py), global route
      (524 nets cross one) and global routing                                                         overflow
      ends with 1,594 overflow.
-15   The gate map channel of 64 um carried       serious   The map channel is 82.6 um, from 15 um    closure_floorplan_h,
-     210 to 230 horizontal nets against about              back gaps and a smaller south strip, and  closure_rtl_k (global
-     235 tracks, and placement had put the                 the register file is held in the south    route overflow 302 to
-     register file there too. Most router                  strip beside the APB slave.               158)
-     markers and 241 trace shorts of the first
-     routed chip lay there.
+15   The gate map channel of 64 um carried 210   serious   The map channel is 82.6 um, from 15 um    closure_floorplan_h,
+     to 230 horizontal nets against about 235              back gaps and a smaller south strip. The  closure_rtl_k (global
+     tracks, and placement had put the register            register file's region in the south       route overflow 302 to
+     file there too. Most router markers and               strip has no effect (row 20).             158)
+     241 trace shorts of the first routed chip
+     lay there.
 16   Rows ended on the macros' top and bottom    serious   Rows stop 1 um short of every macro edge  Floorplan check (row
      edges, so their Metal1 rails ran 0.22 um              (row_halo), held by the floorplan check.  halo), sign-off DRC and
      into each macro (M1.b 1,572, M1.e 780,                                                          LVS of closure_rtl_k
@@ -120,6 +120,15 @@ No.  Failing case                                Severity  Fix                  
                                                            2.29 ns). The buffered trunk along the    clock distribution);
                                                            channels is not built.                    closure_s (skew 1.64
                                                                                                      ns, runs/closure_s.rst)
+20   Neither placer honours a region whose       serious   Partly open. The ECO's long-net buffer    place_pins_a (no SRAM
+     cells are not in a group, so the bank and             of a net to one SRAM pin stands in front  input driver over 150
+     register file regions of rows 14 and 15               of the pin. As groups the regions         um away, 395 before),
+     hold nothing. On run s only 26% to 42% of             stopped global placement, and with their  place_banks_b,
+     each channel held bank cells, and                     cells moved in, setup failed at           closure_t
+     fine_bank[2]'s write data was driven from             placement. Branch closure-u drops the
+     the far side of its macro (B_DIN[8]: 3,035            regions and moves each driver of one
+     um of route, 1.70 ns of slew against 0.595            SRAM pin in front of it.
+     ns).
 ===  ==========================================  ========  ========================================  ======================
 
 ===================

@@ -726,8 +726,9 @@ the routing margins (0.42 um pitch, 30% held back on Metal3 and 15% on Metal5). 
 markers lay in it. A channel of 82.6 um offers about 305 tracks, which leaves 25% margin for the same demand and the
 pin access of the map's edge. The extra 20 um come from the back gaps (15 um instead of 20 um) and the south strip.
 
-The register file serves every unit, and placement drew it into the gate map channel. It is held in the south strip,
-which it fills to 34% (53,000 um2 with its scan flops and ties) beside the APB slave that it serves.
+The register file serves every unit, and global placement draws it into the gap between the macro columns below the
+gate map channel. Placement gives it a region in the south strip, but that region has no effect (see the next
+section).
 
 Macro rows and channels
 -----------------------
@@ -740,9 +741,17 @@ row grid). The field height is 3 x (2 x 219.77 + 150) + 2 x 15 = 1,799 um (1,807
 
 The channel width follows from the bank pipelines. The registers, logic and tie cells that serve one bank alone take
 about 24,500 um2, so one channel half holds about 49,000 um2 for its two banks. At 150 um, less the 7.56 um pin
-keep-out on each side, a channel half offers 92,500 um2 and is filled to 53%. Placement holds each bank's cells in the
-channel half of its pair, because the register file and the BIST controller otherwise pull part of a pipeline across
-the macro beside it.
+keep-out on each side, a channel half offers 92,500 um2, which those cells would fill to 53%.
+
+Placement puts each bank's cells in a region over the channel half of its pair, but neither placer honours a region
+whose cells are not also in a group, so the regions have no effect. On run s only 26% to 42% of each channel's area
+held bank cells, the rest of those cells lay across the macros, and fine_bank[2]'s write data was driven from north
+of its macro. Made into groups, the regions stopped global placement (GPL-0305). With the cells moved into their
+regions after global placement, the register file missed setup by 6 ns at placement, and with the bank cells alone
+moved in, legalization piled them at the channel ends and placed setup fell to -2.60 ns (run place_banks_b). The
+routed ECO places the buffer of a net to one SRAM pin in front of the pin. Moving each such driver in front of its
+pin after global placement (run place_pins_a) left no SRAM input driver more than 150 um away (395 before) at +0.23
+ns of placed setup, and is built on the branch closure-u, not yet on main.
 
 The event broadcast enters each channel at its west end and the read data leaves at its east end. Signals use Metal1 to
 Metal5, and the macros block Metal1 to Metal4, so nothing crosses the field vertically.

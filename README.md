@@ -74,7 +74,7 @@ the IHP SG13G2 PDK in `$PDK_ROOT`.
 |---|---|
 | `make synth` | `build/alabama_ldp/synth.v` and the cell count per unit |
 | `make floorplan`, `make scan`, `make pdn` | die, pad ring, macros, scan flops, power grid |
-| `make place` | `build/alabama_ldp/placed.odb` with the bank regions, placed timing reports, picture |
+| `make place` | `build/alabama_ldp/placed.odb`, placed timing reports, picture |
 | `make stitch` | eight scan chains, `stitch.odb`, `chains.rpt` |
 | `make cts` | clock trees with the early SRAM branch, hold repair |
 | `make groute` | macro detours, global route, setup repair on the routes, antenna diodes, fill |
