@@ -465,13 +465,12 @@ trees reached 7.4 ns of insertion with a repeater every 200 um. The macros block
 the macro field on Metal5 alone; in the channels it needs a vertical layer as well, and with Metal4 alone there the
 global routes of run closure_eco_q took the gate map's leaves over the gate map SRAM and back (2,246 um of route for
 292 um of pins), which made those registers 1.2 ns late. Metal3 takes those runs in the channels. The SRAM clock pins
-have a branch of their own that leads the bank registers by about 0.6 ns at the slow corner (`Margins`_); the routed
-ECO sets it with delay cells of three sizes and a buffer, to within 0.12 ns. The routed ECO then balances clk_core on the
-extraction: a register group (the subtree of a clock buffer or gate) whose pins lie outside the window from the
-earliest SRAM clock pin to 1.3 ns after it moves to another net of its tree within 300 um whose arrival brings it
-inside. The trunk from the pad and the SRAM branch take no new load. A group behind a clock gate that finds no such
-net gets a copy of its gate beside it, with the same enable and test enable, clocked from an ungated net nearby: the
-peak picker's single gate (`Clocks`_) clocks the gate allocator's registers as well, 1 mm away. A leaf net that the router takes far around the macros gets a buffer among its pins on the
+have a branch of their own that leads the bank registers by about 0.6 ns at the slow corner (`Margins`_). Each round
+of the routed ECO sets it on its own extraction, to within 0.12 ns, with delay cells of three sizes and a buffer
+between the branch root and a second buffer of the root's size, which keeps them off the clk_core pad's net. Routed
+balancing of clk_core by moving register groups to other taps and cloning clock gates was tried on runs closure_r
+and closure_s and taken out, since it lowered no latest pin and its cloned gates broke the slew limit of the enable
+nets. A leaf net that the router takes far around the macros gets a buffer among its pins on the
 routed layout once its clock pins see more than 0.16 ns at the slow corner (150 ps at typical times 1.19, the ratio of
 the two corners on the worst pin of run closure_rtl_k). The targets below hold at the slow corner on the final layout,
 over every register and SRAM clock pin of the clock, and the clock pin slew stays at or under 150 ps at the typical
