@@ -385,6 +385,11 @@ set clock_leaf_buffer        sg13g2_buf_8
 # against -0.108 ns) and 0.160 ns less on run p's round-2 test.
 set eco_setup_margin         0.15
 
+# The routed ECO repairs slews with this margin (percent). Sign-off read
+# 1.041 ns against 1.0 ns on run t's final database on a net that round
+# 2's estimates had within the limit.
+set eco_slew_margin          10
+
 # Driver of a routed net still over its limits after repair_design
 set long_net_buffer          sg13g2_buf_8
 # SRAM pins get that driver within this share of their limits, which are

@@ -316,8 +316,12 @@ proc drive_long_nets {} {
       continue
     }
     lassign [$driver getAvgXY] found x y
-    set load [lindex $loads 0]
-    if {[llength $loads] == 1 && [[[$load getInst] getMaster] getName] in $::macro_masters} {
+    # Antenna diodes from the detailed route do not count as loads here:
+    # on run t a diode beside fine_bank[2]'s B_DIN[5] kept that net's
+    # buffer at the driver, north of the macro (0.78 ns at the pin)
+    set pins [lmap iterm $loads {expr {[string match *antenna* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}}]
+    set load [lindex $pins 0]
+    if {[llength $pins] == 1 && [[[$load getInst] getMaster] getName] in $::macro_masters} {
       lassign [sram_pin_front $load] x y
     }
     insert_buffer -buffer_cell $::long_net_buffer -net [sta_net $net] \
@@ -586,7 +590,7 @@ proc design_is_routed {args} {
 # no timing check sees a slew on their trees.
 drive_long_nets
 estimate_changed_nets
-repair_design
+repair_design -slew_margin $eco_slew_margin
 estimate_changed_nets
 
 puts [format "eco: SRAM clock lead %.3f ns after the repair of slews" \
@@ -608,7 +612,7 @@ place_hold_buffers
 estimate_changed_nets
 
 # Electrical misses that remain, setup again, then what hold that costs
-repair_design
+repair_design -slew_margin $eco_slew_margin
 estimate_changed_nets
 drive_long_nets
 estimate_changed_nets
