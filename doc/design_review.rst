@@ -113,13 +113,17 @@ No.  Failing case                                Severity  Fix                  
      cells, a quarter of the instance count.               within 30 um (2,349 ties).                (place_repair log)
 19   Clock trees reached 4.5 to 7.4 ns of        serious   Clock nets route on Metal4 and Metal5     Clock report at the
      insertion at the slow corner with 2.9 ns              with a buffer every 600 um (2.6 to 4.5    slow corner, make
-     of spread, routed around the macros on                ns at global route, 2.0 ns spread).       signoff; closure_rtl_k;
-     the resistive lower layers with a                     Metal3 was added after run                global routes of
-     repeater every 200 um.                                closure_eco_q, whose leaves in the        closure_eco_q's tree
-                                                           channels went over the SRAMs (skew        (see the specification's
-                                                           2.29 ns). The buffered trunk along the    clock distribution);
-                                                           channels is not built.                    closure_s (skew 1.64
-                                                                                                     ns, runs/closure_s.rst)
+     of spread, routed around the macros on the            ns at global route, 2.0 ns spread).       signoff;
+     resistive lower layers with a repeater                Metal3 was added after run                closure_rtl_k; global
+     every 200 um.                                         closure_eco_q, whose leaves in the        routes of
+                                                           channels went over the SRAMs (skew 2.29   closure_eco_q's tree
+                                                           ns). The ECO sets the SRAM lead in every  (see the
+                                                           round. The buffered trunk along the       specification's clock
+                                                           channels is not built.                    distribution);
+                                                                                                     closure_s (skew 1.64
+                                                                                                     ns), closure_t (skew
+                                                                                                     1.44 ns,
+                                                                                                     runs/closure_t.rst)
 20   Neither placer honours a region whose       serious   Partly open. The ECO's long-net buffer    place_pins_a (no SRAM
      cells are not in a group, so the bank and             of a net to one SRAM pin stands in front  input driver over 150
      register file regions of rows 14 and 15               of the pin. As groups the regions         um away, 395 before),

@@ -46,3 +46,5 @@ closure_s_final,2026-12-25,3b14168+4a25ebf+1faaca5,final (ECO rounds of 4a25ebf 
 place_banks_b,2026-12-25,45be7f6 with bank cells moved into their channels (not kept),place,-2.600,-245.87,-,-,-,-
 place_pins_a,2026-12-25,3b14168 with the placement of bcffd9c,place,0.230,0.0,-,-,-,-
 place_pins_a_groute,2026-12-25,3b14168 with the placement of bcffd9c,global route,-1.290,-2.02,-,0,-,-
+closure_t_groute,2026-12-25,f097447,global route (same inputs and figures as closure_s),-0.250,-0.57,-,0,-,-
+closure_t_final,2026-12-26,f097447+45be7f6,final (ECO with 45be7f6: SRAM lead behind the branch root in every round; no routed balance; buffers in front of single SRAM pins; figures of signoff_t; clk_core skew 1.439 ns),0.229,0.0,0.044,0,6,960894

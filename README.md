@@ -8,47 +8,46 @@ histogram with the transmitted code, picks and interpolates the peaks, sends dep
 
 ![Routed chip](runs/final_chip.png)
 
-The picture is the final database of run closure_s, built with `make signoff` from an empty build folder in a clean
-clone: synthesis to detailed route with the flow of commit 3b14168, ECO round 1 with 4a25ebf, round 2 and the later
-stages with 1faaca5 (each pulled into the clone before its round began; see runs/closure_s.rst). Its clock routes
-use Metal3 to Metal5, the flow reads the SRAM views with their pin limits, and the ECO sets the SRAM clock lead in
-finer steps and balances clk_core on the routed trees.
+The picture is the final database of run closure_t, built with `make signoff` from an empty build folder in a clean
+clone: synthesis to detailed route with the flow of commit f097447, the ECO rounds and later stages with 45be7f6
+(pulled into the clone during the detailed route; it changes only the ECO's script; see runs/closure_t.rst). The
+ECO sets the SRAM clock lead in every round behind the branch root and places the buffer of a net to one SRAM pin in
+front of the pin.
 
 ## Targets and results
 
-The chip is **not signed off**. signoff_s, the full sign-off run of closure_s's final database and GDS (recorded in
-runs/signoff.csv), ends SIGNOFF OPEN: every check passes except slack and electrical, which stand in signoff/pending.
-`make signoff` also misses the specification's clk_core and clk_apb skews (flow/clock_report.tcl). Its own scripts
-after the utilization ran by hand on the same build: the sub-make of the checks read the ECO stamps anew, found
-round 1's inputs changed by the commits pulled in after it, and began that round again, and was stopped before it
-wrote anything but the stamp (runs/closure_s.rst). The table gives each
-target with its measured figure and the run that made it; run closure_eco_q (signoff_q, the flow of 234c00e) is the
-one before.
+The chip is **not signed off**. signoff_t, the full sign-off run of closure_t's final database and GDS (recorded in
+runs/signoff.csv), ends SIGNOFF FAIL: every check passes except electrical (3 slew misses), which stands in
+signoff/pending, and slack, which failed only on its pending row because nothing failed under it (the row is
+removed). `make signoff` ran all its own scripts on the same build; they pass except the clock report, which misses
+the specification's clk_apb skew (flow/clock_report.tcl). Commit 3fd44f3 changes the ECO at both electrical causes
+and has not been built. The table gives each target with its measured figure and the run that made it; run
+closure_s (signoff_s, runs/closure_s.rst) is the one before.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, OCV 5%, func and mbist | WNS >= 0 | **-0.310 ns**, 1 endpoint (fine_bank[2] modify_addr[0] to the SRAM's B_DIN[8], behind its 1.70 ns slew); run q: -0.108 ns, 2 endpoints | signoff_s |
-| Hold, every mode and corner | >= 0 | met: +0.033 ns at fast | signoff_s |
-| Recovery and removal | >= 0 | met | signoff_s |
-| Clock pin slew, typical corner; port-register skew | <= 150 ps; sign-off's bars | met: every item of the clocks check passes (126 ps worst at typical) | signoff_s |
-| Clock insertion and skew, slow corner (specification's targets) | clk_core 5.0 and 1.5 ns, clk_apb 4.0 and 0.6 ns | clk_core 3.94 ns and **1.639 ns** (SRAM pins 2.303 ns to bank registers 3.926 ns and others 3.943 ns; run q 2.289 ns); clk_apb 2.40 ns and **0.722 ns** (the APB reset synchronizer's two registers, run q 0.28 ns); clk_res and clk_sns met | closure_s (flow/clock_report.tcl) |
-| Flyback readout | <= 30,000 cycles | 28,812 cycles | signoff_s bench |
-| Lost events at full link rate | 0 | 0 | signoff_s bench |
-| Static IR drop per rail at the virus power | <= 1.6% | VDD 0.226% (2.71 mV), VSS 0.207% (2.48 mV) at virus_events (78.3 mW), after the TopMetal2 ECO; on run p's database the ECO took VDD from 0.296% to 0.214% | signoff_s, runs/ir_hotspot.rst |
-| Slew, capacitance, fanout | none over the limits | **24 slew misses** at slow (6 typical, 3 fast): fine_bank[2]'s write data pins (B_DIN[8] 1.70 ns against 0.595 ns), the clk_core pad's net (1.23 ns against 1.0 ns) and enable and scan-enable nets loaded by the ECO's cloned clock gates; no capacitance miss; run q: 32 slew, 2 capacitance | signoff_s |
-| Hold buffers | < 10% of cell area | 3.07% | closure_s final (flow/hold_share.py) |
-| Core utilization | 53% at the floorplan | 53.0% floorplan, 56.8% placed, 59.2% final | closure_s (flow/utilization.py) |
+| Setup, slow corner, OCV 5%, func and mbist | WNS >= 0 | met: +0.229 ns (APB slave reg_addr[5] to the register file's reg_rdata[2]); the flow's own routed report reads -0.036 ns on one correlator endpoint; run s: -0.310 ns | signoff_t |
+| Hold, every mode and corner | >= 0 | met: +0.044 ns at fast | signoff_t |
+| Recovery and removal | >= 0 | met | signoff_t |
+| Clock pin slew, typical corner; port-register skew | <= 150 ps; sign-off's bars | met: every item of the clocks check passes (116 ps worst at typical) | signoff_t |
+| Clock insertion and skew, slow corner (specification's targets) | clk_core 5.0 and 1.5 ns, clk_apb 4.0 and 0.6 ns | clk_core 3.68 ns and 1.439 ns, met (run s 1.639 ns); clk_apb 2.39 ns and **0.689 ns** (the APB reset synchronizer's registers, run s 0.722 ns); clk_res and clk_sns met | closure_t (flow/clock_report.tcl) |
+| Flyback readout | <= 30,000 cycles | 28,812 cycles | signoff_t bench |
+| Lost events at full link rate | 0 | 0 | signoff_t bench |
+| Static IR drop per rail at the virus power | <= 1.6% | VDD 0.225% (2.70 mV), VSS 0.207% (2.48 mV) at virus_events (78.3 mW), after the TopMetal2 ECO; on run p's database the ECO took VDD from 0.296% to 0.214% | signoff_t, runs/ir_hotspot.rst |
+| Slew, capacitance, fanout | none over the limits | **3 slew misses** at slow (1 typical, 1 fast): fine_bank[2]'s B_DIN[5] (0.779 ns against 0.595 ns) and one 445 um net (1.041 ns against 1.0 ns); no capacitance miss; run s: 24 slew | signoff_t |
+| Hold buffers | < 10% of cell area | 3.42% | closure_t final (flow/hold_share.py) |
+| Core utilization | 53% at the floorplan | 53.0% floorplan, 56.8% placed, 59.3% final | closure_t (flow/utilization.py) |
 | Instances | about 31,000 | 38,601 at synthesis (38,496 standard cells without buffers and ties, 13 macros, 92 pads) | closure_rtl_k |
-| Die | at most 8,211,300 um2 | 3,020 x 2,700 um = 8,154,000 um2 | signoff_s |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 (survivors 29, 96, 102, 107, 108 in tests/cases/README.rst) | signoff_s |
-| Coverage | 90% lines and branches | pass | signoff_s |
-| Router markers, shorts | none | no short in sign-off's trace; 4 router shorts to a supply at the grid's via stacks cleared by removing 2 stacks | signoff_s, closure_s final_fixes log |
-| Antenna | none | none | signoff_s |
-| Signal nets without wires | none | 0 of 51,854 (flow/route_opens.py) | closure_s |
-| Global route overflow | 0 | 0 gcells (run q: 47) | closure_s |
-| DRC | clean | clean, density included (the kit's extra rules not run, as sign-off decides at this size) | signoff_s |
-| RTL against the final netlist, equivalence, LVS | pass, pass, clean | pass (cloned clock gates included), pass, clean | signoff_s |
-| Scan shift, memory BIST on the final netlist | pass | SCAN PASS (1,033 shift cycles), BIST PASS (all 13 macros), FOURSTATE PASS | closure_s |
+| Die | at most 8,211,300 um2 | 3,020 x 2,700 um = 8,154,000 um2 | signoff_t |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 (survivors 29, 96, 102, 107, 108 in tests/cases/README.rst) | signoff_t |
+| Coverage | 90% lines and branches | pass (99.2% lines, 98.4% branches) | signoff_t |
+| Router markers, shorts | none | no short in sign-off's trace; the 6 router markers after round 2 cleared by flow/final_fixes.tcl | signoff_t, closure_t final_fixes log |
+| Antenna | none | none | signoff_t |
+| Signal nets without wires | none | 0 of 52,068 (flow/route_opens.py) | closure_t |
+| Global route overflow | 0 | 0 gcells | closure_t |
+| DRC | clean | clean, density included (the kit's extra rules not run, as sign-off decides at this size) | signoff_t |
+| RTL against the final netlist, equivalence, LVS | pass, pass, clean | pass, pass, clean | signoff_t |
+| Scan shift, memory BIST on the final netlist | pass | SCAN PASS (1,033 shift cycles), BIST PASS (all 13 macros), FOURSTATE PASS | closure_t |
 
 Core rectangle (fixed at the RTL freeze): 2,346.72 um x 2,026.08 um, lower left at (336.48, 336.42) um. Die:
 3,020 um x 2,700 um.
@@ -106,33 +105,26 @@ the extracted parasitics per corner, clock pin slew, the result port's output ho
 over blocked macros. Run closure_eco_q (signoff_q) added, all passing in sign-off: hold in every mode and corner, no
 short (pad straps clear of the other net's stripes, via stacks under router shorts removed), no antenna net, drc and
 lvs clean on the new GDS, ir after the TopMetal2 ECO, mutants at 29 of 30 with a stuck cell planted in the bank
-model, and the scan shift and BIST simulations on the final netlist. Run closure_s (signoff_s) keeps all of these and
-adds: `make signoff` from an empty build folder in a clean clone (with the ECO's commits pulled in before each of
-its rounds, and the last four own scripts run by hand, as above); clock routes on Metal3 to Metal5,
-with no global-route overflow (47 gcells before) and setup at global route 0.63 ns better; the SRAM views read with
-their pin limits; no capacitance miss; the SRAM clock lead set in finer steps.
+model, and the scan shift and BIST simulations on the final netlist. Run closure_s (signoff_s) added clock routes on Metal3 to Metal5 (no global-route overflow) and the SRAM
+views read with their pin limits. Run closure_t (signoff_t) keeps all of these and adds: `make signoff` from an empty
+build folder in a clean clone with every own script run by make; setup met in every mode and corner (+0.229 ns);
+the clk_core skew target met (1.439 ns against 1.5 ns) with the SRAM lead set in every ECO round behind the branch
+root and the routed balance taken out; the clk_core pad's net and the enable nets within their slew limits.
 
 Open (each sign-off item stands in signoff/pending with its figure):
 
-- Setup -0.310 ns (1 endpoint) and 24 slew misses at the slow corner (runs/closure_s.rst). fine_bank[2]'s write data
-  pins are driven from the channel north of the macro around it to its south pin edge (B_DIN[8]: 3,035 um of route,
-  1.70 ns of slew), which a buffer at the driver cannot mend: the bank's write pipeline must stand at the pin edge.
-  The clk_core pad's net now carries the SRAM lead's delay cell (sg13g2_buf_2) and three diodes instead of the
-  branch's sg13g2_buf_16 root, and misses its 1.0 ns limit (1.23 ns at wire25584/A). The ECO's cloned clock gates load
-  enable and scan-enable nets over their limit (fine_bank[6] GATE 1.27 ns).
-- The specification's clk_core skew target (1.5 ns) is missed at 1.639 ns (run q 2.289 ns), and `make signoff` fails
-  on it through flow/clock_report.tcl. Three attempts: the SRAM branch with its planned lead (earlier runs); Metal3
-  for the clock routes with the lead set in finer steps (the route's skew 2.278 to 1.936 ns, the earliest SRAM pin
-  0.48 ns later after the ECO); and the routed balance of flow/clock_balance.tcl with cloned clock gates, which did
-  not lower the latest pin on either run (it rose 0.185 ns from route to final on run s, 0.155 ns on run r, where 21
-  clones also left 3 hold misses in the gate allocator). The latest pins are now bank registers (to 3.926 ns) and the
-  lead reads 1.0 ns on the routed trees against the 0.6 ns that round 1 set on estimates. The buffered clock trunk
-  has not been built.
-- clk_apb's skew is 0.722 ns against 0.6 ns on run s (0.289 ns on run r): the APB reset synchronizer's two
-  registers come at 2.404 ns through a 600 um hop north in the macro column gap (wire25657, 0.64 ns), the rest by
-  1.834 ns. Not yet traced to a cause.
-- flow/clock_balance.tcl stays in the flow as run s used it, though it gained nothing on the routed chip; its clones
-  cause the enable-net slew misses above.
+- 3 slew misses at the slow corner (runs/closure_t.rst): fine_bank[2]'s B_DIN[5] (0.779 ns against 0.595 ns), whose
+  buffer stayed at the driver north of the macro because an antenna diode beside the pin counted as a load, and a
+  445 um net at 1.041 ns against 1.0 ns that the ECO's estimates held within. Commit 3fd44f3 leaves diodes out of
+  that count and repairs slews with a 10% margin; no build has run it.
+- clk_apb's skew is 0.689 ns against 0.6 ns (run s 0.722 ns): the APB reset synchronizer's registers come at
+  2.388 ns, the APB slave's by 1.836 ns. Global placement leaves the synchronizer near the reset pad on the north
+  edge. The branch closure-u moves it to the APB slave and moves every driver of one SRAM pin in front of the pin
+  (runs/place_pins.rst); its full build, run closure_u, had not reached sign-off at this landing.
+- The bank and register file regions of placement have no effect, since neither placer honours a region whose
+  cells are not in a group (design review row 20, runs/place_pins.rst). fine_bank[2]'s write data logic stays north
+  of its macro.
+- The buffered clock trunk of the closure issue has not been built; the skew target is met without it.
 - Release 1.0 is not made, since the chip is not signed off.
 - About 38,600 instances against the planned 31,000, with LANES at the floor of 26 (specification, Readout time and
   lanes).
