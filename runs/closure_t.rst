@@ -72,7 +72,9 @@ The slack check failed only on its pending row, since nothing failed under it::
     FAIL  slack        47 of 48 items passed, 325 s
             fail pending/*: nothing fails under the pending row alabama_ldp:slack: remove the row
 
-The row is removed. The electrical lines, cut to the slow corner::
+The row is removed. A sign-off run of slack and electrical alone on the same build with the new pending file
+(signoff_t_pending) then read ``PASS  slack        47 of 47 items passed``. The electrical lines of signoff_t, cut
+to the slow corner::
 
     OPEN  electrical   15 of 22 items passed, 303 s
             fail slew/func/slow_1p08V_125C: 3 pins over; worst u_core/fine_bank[2].u_hist_bank/u_sram/u_macro/B_DIN[5] 0.7793 ns (at most 0.5952), _56486_/A 1.041 ns (at most 1)
