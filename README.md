@@ -41,7 +41,7 @@ closure_s (signoff_s, runs/closure_s.rst) is the one before.
 | Die | at most 8,211,300 um2 | 3,020 x 2,700 um = 8,154,000 um2 | signoff_t |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 (survivors 29, 96, 102, 107, 108 in tests/cases/README.rst) | signoff_t |
 | Coverage | 90% lines and branches | pass (99.2% lines, 98.4% branches) | signoff_t |
-| Router markers, shorts | none | no short in sign-off's trace; the 6 router markers after round 2 cleared by flow/final_fixes.tcl | signoff_t, closure_t final_fixes log |
+| Router markers, shorts | none | no short in sign-off's trace; the 6 router markers after round 2 were shorts to VDD at the grid's via stacks, cleared by removing 3 stacks (flow/final_fixes.tcl) | signoff_t, closure_t final_fixes log |
 | Antenna | none | none | signoff_t |
 | Signal nets without wires | none | 0 of 52,068 (flow/route_opens.py) | closure_t |
 | Global route overflow | 0 | 0 gcells | closure_t |
