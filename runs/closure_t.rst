@@ -112,4 +112,7 @@ Next
 
 - The two electrical misses are mended by commit 3fd44f3 in a new build, not yet run.
 - clk_apb: the APB reset synchronizer's registers still come last (2.388 ns against 1.836 ns for the slave's). The
-  branch closure-u places them at the APB slave (run closure_u, with the SRAM-pin drivers moved as well).
+  branch closure-u places them at the APB slave (run closure_u, with the SRAM-pin drivers moved as well). On
+  closure_u's final database, read by hand with flow/clock_report.tcl at the slow corner while its GDS and
+  sign-off were still running, clk_apb's skew is 0.007 ns, but clk_core's is 1.778 ns (other registers to
+  4.160 ns), and flow/final_timing.tcl reads setup 0.000 ns at slow and hold -0.050 ns at fast (TNS -0.687 ns).

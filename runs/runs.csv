@@ -48,3 +48,4 @@ place_pins_a,2026-12-25,3b14168 with the placement of bcffd9c,place,0.230,0.0,-,
 place_pins_a_groute,2026-12-25,3b14168 with the placement of bcffd9c,global route,-1.290,-2.02,-,0,-,-
 closure_t_groute,2026-12-25,f097447,global route (same inputs and figures as closure_s),-0.250,-0.57,-,0,-,-
 closure_t_final,2026-12-26,f097447+45be7f6,final (ECO with 45be7f6: SRAM lead behind the branch root in every round; no routed balance; buffers in front of single SRAM pins; figures of signoff_t; clk_core skew 1.439 ns),0.229,0.0,0.044,0,6,960894
+closure_u_final,2026-12-26,32d900c,final (placement of closure-u: SRAM-pin drivers moved and APB reset synchronizer at the APB slave; ECO of 45be7f6; flow's own reports; clk_core skew 1.778 ns and clk_apb 0.007 ns; sign-off not finished at landing),0.000,0.0,-0.050,-,-,-

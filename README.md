@@ -120,7 +120,10 @@ Open (each sign-off item stands in signoff/pending with its figure):
 - clk_apb's skew is 0.689 ns against 0.6 ns (run s 0.722 ns): the APB reset synchronizer's registers come at
   2.388 ns, the APB slave's by 1.836 ns. Global placement leaves the synchronizer near the reset pad on the north
   edge. The branch closure-u moves it to the APB slave and moves every driver of one SRAM pin in front of the pin
-  (runs/place_pins.rst); its full build, run closure_u, had not reached sign-off at this landing.
+  (runs/place_pins.rst). Its full build, run closure_u (the ECO of 45be7f6), had not finished sign-off at this
+  landing. On its final database flow/clock_report.tcl reads clk_apb skew 0.007 ns, but clk_core 1.778 ns (other
+  registers to 4.160 ns), and the flow's own routed reports read setup 0.000 ns at slow and hold -0.050 ns at fast
+  (TNS -0.687 ns), so the branch is not merged.
 - The bank and register file regions of placement have no effect, since neither placer honours a region whose
   cells are not in a group (design review row 20, runs/place_pins.rst). fine_bank[2]'s write data logic stays north
   of its macro.
