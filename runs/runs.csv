@@ -41,8 +41,8 @@ closure_eco_q,2026-12-25,234c00e,detailed route (pad straps clear of the other n
 closure_eco_q_final,2026-12-25,234c00e,final (two ECO rounds; via stacks under router shorts removed; TopMetal2 IR ECO; figures of signoff_q),-0.108,-0.128,0.036,47,0,951890
 closure_r_groute,2026-12-25,f86aacb,global route (flow of run q: clock routes on Metal4 and Metal5),-0.880,-,-,47,-,-
 closure_s_groute,2026-12-25,3b14168,global route (clock routes on Metal3 to Metal5; SRAM views with their limits),-0.250,-,-,0,-,-
-closure_r_final,2026-12-25,f86aacb+de956e1+1faaca5,final (ECO rounds of de956e1 and 1faaca5, clock balance with cloned gates in round 2; figures of signoff_r_part; clk_core skew 2.130 ns),-0.017,-,-0.081,47,8,-
-closure_s_final,2026-12-25,3b14168+4a25ebf+1faaca5,final (ECO rounds of 4a25ebf and 1faaca5, clock balance with cloned gates; figures of signoff_s_part; clk_core skew 1.639 ns),-0.310,-0.310,0.033,0,4,-
+closure_r_final,2026-12-25,f86aacb+de956e1+1faaca5,final (ECO rounds of de956e1 and 1faaca5; clock balance with cloned gates in round 2; figures of signoff_r_part; clk_core skew 2.130 ns),-0.017,-,-0.081,47,8,-
+closure_s_final,2026-12-25,3b14168+4a25ebf+1faaca5,final (ECO rounds of 4a25ebf and 1faaca5; clock balance with cloned gates; figures of signoff_s_part; clk_core skew 1.639 ns),-0.310,-0.310,0.033,0,4,-
 place_banks_b,2026-12-25,45be7f6 with bank cells moved into their channels (not kept),place,-2.600,-245.87,-,-,-,-
 place_pins_a,2026-12-25,3b14168 with the placement of bcffd9c,place,0.230,0.0,-,-,-,-
 place_pins_a_groute,2026-12-25,3b14168 with the placement of bcffd9c,global route,-1.290,-2.02,-,0,-,-
