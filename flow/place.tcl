@@ -171,4 +171,39 @@ puts "place: $held cells held in $region_count regions"
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# ----------------------------------------------------------------------------
+# APB reset synchronizer
+# ----------------------------------------------------------------------------
+
+# Global placement leaves the synchronizer near the APB pads' reset input
+# on the north edge, away from the APB slave that it resets in the south
+# strip. On runs s and t its two registers then hung off clk_apb's tree
+# behind a 600 um hop and came 0.55 ns after the slave's registers (skew
+# 0.689 ns on run t against 0.6 ns). It is moved to the slave's centre.
+set x_sum 0.0
+set y_sum 0.0
+set count 0
+foreach inst [$block getInsts] {
+  if {[string match u_core/u_apb_slave/* [plain $inst]]} {
+    lassign [$inst getLocation] x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+    incr count
+  }
+}
+if {$count == 0} {
+  error "place: no cells of the APB slave"
+}
+set synchronizer 0
+foreach inst [$block getInsts] {
+  if {[string match u_core/u_rst_apb/* [plain $inst]]} {
+    $inst setLocation [expr {round($x_sum / $count)}] [expr {round($y_sum / $count)}]
+    incr synchronizer
+  }
+}
+if {$synchronizer == 0} {
+  error "place: no cells of the APB reset synchronizer"
+}
+puts "place: $synchronizer cells of the APB reset synchronizer moved to the APB slave"
+
 write_db $build_dir/global.odb
