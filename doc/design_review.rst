@@ -133,6 +133,12 @@ No.  Failing case                                Severity  Fix                  
      the far side of its macro (B_DIN[8]: 3,035            regions and moves each driver of one
      um of route, 1.70 ns of slew against 0.595            SRAM pin in front of it.
      ns).
+21   The APB reset synchronizer was placed near  minor     After global placement the synchronizer   closure_w (clk_apb
+     the reset pad on the north edge, 600 um               is moved to the APB slave's centre.       skew 0.006 ns,
+     from the APB slave that it resets, and its                                                      flow/clock_report.tcl)
+     registers came 0.55 ns after the slave's
+     (clk_apb skew 0.689 ns against 0.6 ns on
+     run closure_t).
 ===  ==========================================  ========  ========================================  ======================
 
 ===================

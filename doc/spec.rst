@@ -470,7 +470,9 @@ of the routed ECO sets it on its own extraction, to within 0.12 ns, with delay c
 between the branch root and a second buffer of the root's size, which keeps them off the clk_core pad's net. Routed
 balancing of clk_core by moving register groups to other taps and cloning clock gates was tried on runs closure_r
 and closure_s and taken out, since it lowered no latest pin and its cloned gates broke the slew limit of the enable
-nets. A leaf net that the router takes far around the macros gets a buffer among its pins on the
+nets. The APB reset synchronizer is placed at the APB slave's centre after global placement, so that its two
+registers sit on clk_apb's tree beside the registers that they reset (near the reset pad, 600 um away, they came
+0.55 ns after them on run closure_t). A leaf net that the router takes far around the macros gets a buffer among its pins on the
 routed layout once its clock pins see more than 0.16 ns at the slow corner (150 ps at typical times 1.19, the ratio of
 the two corners on the worst pin of run closure_rtl_k). The targets below hold at the slow corner on the final layout,
 over every register and SRAM clock pin of the clock, and the clock pin slew stays at or under 150 ps at the typical

@@ -49,3 +49,6 @@ place_pins_a_groute,2026-12-25,3b14168 with the placement of bcffd9c,global rout
 closure_t_groute,2026-12-25,f097447,global route (same inputs and figures as closure_s),-0.250,-0.57,-,0,-,-
 closure_t_final,2026-12-26,f097447+45be7f6,final (ECO with 45be7f6: SRAM lead behind the branch root in every round; no routed balance; buffers in front of single SRAM pins; figures of signoff_t; clk_core skew 1.439 ns),0.229,0.0,0.044,0,6,960894
 closure_u_final,2026-12-26,32d900c,final (placement of closure-u: SRAM-pin drivers moved and APB reset synchronizer at the APB slave; ECO of 45be7f6; flow's own reports; clk_core skew 1.778 ns and clk_apb 0.007 ns; sign-off not finished at landing),0.000,0.0,-0.050,-,-,-
+closure_v_final,2026-12-26,6ee615b,final (flow of aa59993 with the ECO of 3fd44f3 on run t's placement; figures of signoff_vr; antenna 1 net; 7 slew misses; clk_core skew 1.543 ns; clk_apb 0.682 ns),0.017,0.0,-0.018,0,6,957301
+closure_w_groute,2026-12-26,a551abe,global route (APB reset synchronizer at the APB slave; -2.20 ns before its repair),-1.900,-3.66,-,0,-,-
+closure_w_final,2026-12-26,a551abe,final (ECO of 3fd44f3; figures of signoff_w; antenna 2 nets; 1 slew miss at the SRAM branch root's input; clk_core skew 1.897 ns; clk_apb 0.006 ns),0.153,0.0,0.045,0,6,955461

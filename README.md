@@ -8,46 +8,44 @@ histogram with the transmitted code, picks and interpolates the peaks, sends dep
 
 ![Routed chip](runs/final_chip.png)
 
-The picture is the final database of run closure_t, built with `make signoff` from an empty build folder in a clean
-clone: synthesis to detailed route with the flow of commit f097447, the ECO rounds and later stages with 45be7f6
-(pulled into the clone during the detailed route; it changes only the ECO's script; see runs/closure_t.rst). The
-ECO sets the SRAM clock lead in every round behind the branch root and places the buffer of a net to one SRAM pin in
-front of the pin.
+The picture is the final database of run closure_w, built with `make signoff` from an empty build folder in a clean
+clone of commit a551abe (branch rc-w): the flow of main with the APB reset synchronizer placed at the APB slave
+(commit 9f9eca5 on main) and the ECO of 3fd44f3, with an empty pending file (see runs/closure_w.rst).
 
 ## Targets and results
 
-The chip is **not signed off**. signoff_t, the full sign-off run of closure_t's final database and GDS (recorded in
-runs/signoff.csv), ends SIGNOFF FAIL: every check passes except electrical (3 slew misses), which stands in
-signoff/pending, and slack, which failed only on its pending row because nothing failed under it (the row is
-removed). `make signoff` ran all its own scripts on the same build; they pass except the clock report, which misses
-the specification's clk_apb skew (flow/clock_report.tcl). Commit 3fd44f3 changes the ECO at both electrical causes
-and has not been built. The table gives each target with its measured figure and the run that made it; run
-closure_s (signoff_s, runs/closure_s.rst) is the one before.
+The chip is **not signed off**. signoff_w, the full sign-off run of closure_w's final database and GDS (recorded in
+runs/signoff.csv), ends SIGNOFF FAIL on two checks, both in signoff/pending: antenna (2 nets over the ratio after the
+ECO's antenna round) and electrical (one clock pin, the SRAM branch root's input, at 1.03 ns against 1.0 ns). Every
+other check passes. `make signoff` ran all its own scripts on the same build; they pass except the clock report,
+which misses the specification's clk_core skew (flow/clock_report.tcl). The table gives each target with its
+measured figure and the run that made it; run closure_v (signoff_vr, the same flow on run t's placement) and run
+closure_t (signoff_t, runs/closure_t.rst) are the ones before.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, OCV 5%, func and mbist | WNS >= 0 | met: +0.229 ns (APB slave reg_addr[5] to the register file's reg_rdata[2]); the flow's own routed report reads -0.036 ns on one correlator endpoint; run s: -0.310 ns | signoff_t |
-| Hold, every mode and corner | >= 0 | met: +0.044 ns at fast | signoff_t |
-| Recovery and removal | >= 0 | met | signoff_t |
-| Clock pin slew, typical corner; port-register skew | <= 150 ps; sign-off's bars | met: every item of the clocks check passes (116 ps worst at typical) | signoff_t |
-| Clock insertion and skew, slow corner (specification's targets) | clk_core 5.0 and 1.5 ns, clk_apb 4.0 and 0.6 ns | clk_core 3.68 ns and 1.439 ns, met (run s 1.639 ns); clk_apb 2.39 ns and **0.689 ns** (the APB reset synchronizer's registers, run s 0.722 ns); clk_res and clk_sns met | closure_t (flow/clock_report.tcl) |
-| Flyback readout | <= 30,000 cycles | 28,812 cycles | signoff_t bench |
-| Lost events at full link rate | 0 | 0 | signoff_t bench |
-| Static IR drop per rail at the virus power | <= 1.6% | VDD 0.225% (2.70 mV), VSS 0.207% (2.48 mV) at virus_events (78.3 mW), after the TopMetal2 ECO; on run p's database the ECO took VDD from 0.296% to 0.214% | signoff_t, runs/ir_hotspot.rst |
-| Slew, capacitance, fanout | none over the limits | **3 slew misses** at slow (1 typical, 1 fast): fine_bank[2]'s B_DIN[5] (0.779 ns against 0.595 ns) and one 445 um net (1.041 ns against 1.0 ns); no capacitance miss; run s: 24 slew | signoff_t |
-| Hold buffers | < 10% of cell area | 3.42% | closure_t final (flow/hold_share.py) |
-| Core utilization | 53% at the floorplan | 53.0% floorplan, 56.8% placed, 59.3% final | closure_t (flow/utilization.py) |
+| Setup, slow corner, func and mbist | WNS >= 0 | met: +0.153 ns (fine_bank[7] modify_addr[2] to its SRAM); the flow's own routed report (5% OCV) reads -0.115 ns; run t +0.229 ns | signoff_w |
+| Hold, every mode and corner | >= 0 | met: +0.045 ns at fast (run v: -0.018 ns) | signoff_w |
+| Recovery and removal | >= 0 | met | signoff_w |
+| Clock pin slew, typical corner; port-register skew | <= 150 ps; sign-off's bars | met: every item of the clocks check passes (112 ps worst at typical) | signoff_w |
+| Clock insertion and skew, slow corner (specification's targets) | clk_core 5.0 and 1.5 ns, clk_apb 4.0 and 0.6 ns | clk_core 4.18 ns and **1.897 ns** (the gate allocator's registers behind the peak picker's clock gate, 4.178 ns, against the SRAM pins' 2.280 ns; run t 1.439 ns); clk_apb 1.86 ns and 0.006 ns, met (run t 0.689 ns); clk_res and clk_sns met | closure_w (flow/clock_report.tcl) |
+| Flyback readout | <= 30,000 cycles | 28,812 cycles | signoff_w bench |
+| Lost events at full link rate | 0 | 0 | signoff_w bench |
+| Static IR drop per rail at the virus power | <= 1.6% | VDD 0.218% (2.62 mV), VSS 0.197% (2.36 mV) at virus_events (78.03 mW), after the TopMetal2 ECO; on run p's database the ECO took VDD from 0.296% to 0.214% | signoff_w, runs/ir_hotspot.rst |
+| Slew, capacitance, fanout | none over the limits | **1 slew miss** at slow: clk_macro_root/A, 1.03 ns against 1.0 ns (the SRAM branch root on the clk_core pad's net, 1,340 um from the pad); none at typical or fast; no capacitance miss; run t: 3 slew | signoff_w |
+| Antenna | none | **2 nets**: apb_psel_core (ratio 213) and net22838 (234) on Metal2, against 200 | signoff_w |
+| Hold buffers | < 10% of cell area | 2.96% | closure_w final (flow/hold_share.py) |
+| Core utilization | 53% at the floorplan | 53.0% floorplan, 56.8% placed, 59.2% final | closure_w (flow/utilization.py) |
 | Instances | about 31,000 | 38,601 at synthesis (38,496 standard cells without buffers and ties, 13 macros, 92 pads) | closure_rtl_k |
-| Die | at most 8,211,300 um2 | 3,020 x 2,700 um = 8,154,000 um2 | signoff_t |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 (survivors 29, 96, 102, 107, 108 in tests/cases/README.rst) | signoff_t |
-| Coverage | 90% lines and branches | pass (99.2% lines, 98.4% branches) | signoff_t |
-| Router markers, shorts | none | no short in sign-off's trace; the 6 router markers after round 2 were shorts to VDD at the grid's via stacks, cleared by removing 3 stacks (flow/final_fixes.tcl) | signoff_t, closure_t final_fixes log |
-| Antenna | none | none | signoff_t |
-| Signal nets without wires | none | 0 of 52,068 (flow/route_opens.py) | closure_t |
-| Global route overflow | 0 | 0 gcells | closure_t |
-| DRC | clean | clean, density included (the kit's extra rules not run, as sign-off decides at this size) | signoff_t |
-| RTL against the final netlist, equivalence, LVS | pass, pass, clean | pass, pass, clean | signoff_t |
-| Scan shift, memory BIST on the final netlist | pass | SCAN PASS (1,033 shift cycles), BIST PASS (all 13 macros), FOURSTATE PASS | closure_t |
+| Die | at most 8,211,300 um2 | 3,020 x 2,700 um = 8,154,000 um2 | signoff_w |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 (survivors 29, 96, 102, 107, 108 in tests/cases/README.rst) | signoff_w |
+| Coverage | 90% lines and branches | pass (99.2% lines, 98.4% branches) | signoff_w |
+| Router markers, shorts | none | no short in sign-off's routing check; the router markers after round 2 were shorts to a supply at the grid's via stacks, cleared by flow/final_fixes.tcl | signoff_w |
+| Signal nets without wires | none | 0 of 51,761 (flow/route_opens.py) | closure_w |
+| Global route overflow | 0 | 0 gcells | closure_w |
+| DRC | clean | clean, density included (the kit's extra rules not run, as sign-off decides at this size) | signoff_w |
+| RTL against the final netlist, equivalence, LVS | pass, pass, clean | pass, pass, clean | signoff_w |
+| Scan shift, memory BIST on the final netlist | pass | SCAN PASS (1,033 shift cycles), BIST PASS (all 13 macros), FOURSTATE PASS | closure_w |
 
 Core rectangle (fixed at the RTL freeze): 2,346.72 um x 2,026.08 um, lower left at (336.48, 336.42) um. Die:
 3,020 um x 2,700 um.
@@ -110,25 +108,28 @@ views read with their pin limits. Run closure_t (signoff_t) keeps all of these a
 build folder in a clean clone with every own script run by make; setup met in every mode and corner (+0.229 ns);
 the clk_core skew target met (1.439 ns against 1.5 ns) with the SRAM lead set in every ECO round behind the branch
 root and the routed balance taken out; the clk_core pad's net and the enable nets within their slew limits.
+Run closure_w (signoff_w) adds the clk_apb skew target (0.006 ns, the APB reset synchronizer placed at the APB
+slave), the SRAM input slews (fine_bank[2]'s B_DIN no longer a miss) and hold at +0.045 ns, with setup at +0.153 ns.
 
-Open (each sign-off item stands in signoff/pending with its figure):
+Open (each sign-off item stands in signoff/pending with its figure; runs/closure_w.rst):
 
-- 3 slew misses at the slow corner (runs/closure_t.rst): fine_bank[2]'s B_DIN[5] (0.779 ns against 0.595 ns), whose
-  buffer stayed at the driver north of the macro because an antenna diode beside the pin counted as a load, and a
-  445 um net at 1.041 ns against 1.0 ns that the ECO's estimates held within. Commit 3fd44f3 leaves diodes out of
-  that count and repairs slews with a 10% margin; no build has run it.
-- clk_apb's skew is 0.689 ns against 0.6 ns (run s 0.722 ns): the APB reset synchronizer's registers come at
-  2.388 ns, the APB slave's by 1.836 ns. Global placement leaves the synchronizer near the reset pad on the north
-  edge. The branch closure-u moves it to the APB slave and moves every driver of one SRAM pin in front of the pin
-  (runs/place_pins.rst). Its full build, run closure_u (the ECO of 45be7f6), had not finished sign-off at this
-  landing. On its final database flow/clock_report.tcl reads clk_apb skew 0.007 ns, but clk_core 1.778 ns (other
-  registers to 4.160 ns), and the flow's own routed reports read setup 0.000 ns at slow and hold -0.050 ns at fast
-  (TNS -0.687 ns), so the branch is not merged.
+- Antenna, 2 nets: ECO round 2's one antenna round put diodes on its 9 antenna nets, and their routes left 2 over
+  the ratio. Run t's round had ended at none.
+- Electrical, 1 slew miss at slow: the SRAM branch root's input, 1.03 ns against 1.0 ns. The clock tree stage found no
+  tap for the branch, so the root hangs on the clk_core pad's net 1,340 um from the pad, and the ECO's repairs leave
+  clock nets alone.
+- clk_core's skew is 1.897 ns against 1.5 ns on run w (1.439 ns on run t, 1.543 ns on run v): the latest pins are
+  the gate allocator's registers behind the peak picker's clock gate, whose 944 loads lie up to 2,200 um apart along
+  the north strip and the north-east; the clock tree builder places the gate at their middle, and its tree runs
+  1,100 um to the allocator's far end. Moving clock gates at placement has no effect (the builder moves them again;
+  tried to the clock tree stage). A clone of that gate for the allocator's registers before the clock tree stage is
+  not tried.
 - The bank and register file regions of placement have no effect, since neither placer honours a region whose
   cells are not in a group (design review row 20, runs/place_pins.rst). fine_bank[2]'s write data logic stays north
   of its macro.
-- The buffered clock trunk of the closure issue has not been built; the skew target is met without it.
-- Release 1.0 is not made, since the chip is not signed off.
+- The buffered clock trunk of the closure issue has not been built.
+- Release 1.0 is not made, since the chip is not signed off. `signoff run --release` cannot be combined with
+  `--record` in one run, so the release run follows the recorded sign-off run on the same build.
 - About 38,600 instances against the planned 31,000, with LANES at the floor of 26 (specification, Readout time and
   lanes).
 
