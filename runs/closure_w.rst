@@ -113,5 +113,10 @@ Next
 ----
 
 - The SRAM branch root's input and the antenna rounds: see the README for the ECO change made after this run.
-- The picker's clock gate: one gate for loads 2,200 um apart. A clone of the gate for the gate allocator's
-  registers, made before the clock tree stage, would give each group a tree of its own; not tried.
+- The picker's clock gate: one gate for loads 2,200 um apart. A clone of the gate for the gate allocator's 174
+  registers, made before the clock tree builder and placed at their centre (run cts_clone: flow/cts.tcl of branch
+  gate-clone on run w's stitched database, judged at the clock tree stage), made it worse: the picker's own
+  registers under the first gate then came latest, at 3.882 ns against 3.166 ns without the clone (estimated
+  arrivals; earliest 1.752 ns in both), though setup at the end of the stage read -0.49 ns against -0.85 ns. It is
+  not merged. The cause of the picker tree's lateness is not found yet: the builder's insertion below a gate is not
+  balanced against the ungated registers.

@@ -52,3 +52,4 @@ closure_u_final,2026-12-26,32d900c,final (placement of closure-u: SRAM-pin drive
 closure_v_final,2026-12-26,6ee615b,final (flow of aa59993 with the ECO of 3fd44f3 on run t's placement; figures of signoff_vr; antenna 1 net; 7 slew misses; clk_core skew 1.543 ns; clk_apb 0.682 ns),0.017,0.0,-0.018,0,6,957301
 closure_w_groute,2026-12-26,a551abe,global route (APB reset synchronizer at the APB slave; -2.20 ns before its repair),-1.900,-3.66,-,0,-,-
 closure_w_final,2026-12-26,a551abe,final (ECO of 3fd44f3; figures of signoff_w; antenna 2 nets; 1 slew miss at the SRAM branch root's input; clk_core skew 1.897 ns; clk_apb 0.006 ns),0.153,0.0,0.045,0,6,955461
+cts_clone,2026-12-26,d30f44e,clock tree (run w's stitched database; the peak picker's clock gate cloned for the gate allocator's 174 registers; latest clk_core pin 3.882 ns estimated against 3.166 ns without the clone; not merged),-0.490,-0.84,-1.23,-,-,-

@@ -122,8 +122,9 @@ Open (each sign-off item stands in signoff/pending with its figure; runs/closure
   the gate allocator's registers behind the peak picker's clock gate, whose 944 loads lie up to 2,200 um apart along
   the north strip and the north-east; the clock tree builder places the gate at their middle, and its tree runs
   1,100 um to the allocator's far end. Moving clock gates at placement has no effect (the builder moves them again;
-  tried to the clock tree stage). A clone of that gate for the allocator's registers before the clock tree stage is
-  not tried.
+  tried to the clock tree stage). A clone of that gate for the allocator's registers, made before the tree builder,
+  made the picker's own registers later still at the clock tree stage (3.882 ns against 3.166 ns estimated), and is
+  not merged (runs/closure_w.rst).
 - The bank and register file regions of placement have no effect, since neither placer honours a region whose
   cells are not in a group (design review row 20, runs/place_pins.rst). fine_bank[2]'s write data logic stays north
   of its macro.
