@@ -118,6 +118,9 @@ Open (each sign-off item stands in signoff/pending with its figure; runs/closure
 - Electrical, 1 slew miss at slow: the SRAM branch root's input, 1.03 ns against 1.0 ns. The clock tree stage found no
   tap for the branch, so the root hangs on the clk_core pad's net 1,340 um from the pad, and the ECO's repairs leave
   clock nets alone.
+- Tried after run w and not merged (run eco_w2, runs/closure_w.rst): a buffer in front of the SRAM branch root met
+  the root's input but lowered the SRAM lead to 0.566 ns, and hold failed at the SRAM address pins (-0.112 ns at
+  fast); more antenna rounds after the ECO's route kept the last net and doubled the router markers.
 - clk_core's skew is 1.897 ns against 1.5 ns on run w (1.439 ns on run t, 1.543 ns on run v): the latest pins are
   the gate allocator's registers behind the peak picker's clock gate, whose 944 loads lie up to 2,200 um apart along
   the north strip and the north-east; the clock tree builder places the gate at their middle, and its tree runs
