@@ -112,16 +112,16 @@ figures above.
 Next
 ----
 
-- Run eco_w2 tried two ECO changes on run w's round 1 database (branch eco-root, round 2, final fixes and the IR
-  ECO, then sign-off's antenna, electrical and slack checks alone): a buffer of the root's size in front of the SRAM
-  branch root when its input sees over 0.9 ns, and up to three antenna rounds after the ECO's route (set in that test's configuration only). The root's
-  input met its limit, but the buffer took the lead from 0.697 to 0.566 ns, and hold then failed at the SRAM address
-  pins (-0.112 ns at fast, 249 endpoints; -0.140 ns at slow); the clk_core pad's net still reached 1.006 ns at the
-  register tree's first buffer, and fine_bank[2]'s B_DIN[0] came to 1.223 ns. The antenna rounds did not converge:
-  rounds 2 and 3 kept the one net left (net22838, ratio 234) and raised the router markers from 6 to 12 shorts
-  (repair_antennas warns that it should run one iteration on a detailed route). Neither change is merged. The pad's
-  net is at its limit with either load on it: the SRAM branch wants its own tap off the register tree, or a buffer
-  at the pad that drives both.
+- Run eco_w2 tried two ECO changes on run w's round 1 database (branch eco-root, round 2, final fixes and the IR ECO,
+  then sign-off's antenna, electrical and slack checks alone): a buffer of the root's size in front of the SRAM branch
+  root when its input sees over 0.9 ns, and up to three antenna rounds after the ECO's route (set in that test's
+  configuration only). The root's input met its limit, but the buffer took the lead from 0.697 to 0.566 ns, and hold
+  then failed at the SRAM address pins (-0.112 ns at fast, 249 endpoints; -0.140 ns at slow); the clk_core pad's net
+  still reached 1.006 ns at the register tree's first buffer, and fine_bank[2]'s B_DIN[0] came to 1.223 ns. The
+  antenna rounds did not converge: rounds 2 and 3 kept the one net left (net22838, ratio 234) and raised the router
+  markers from 6 to 12 shorts (repair_antennas warns that it should run one iteration on a detailed route). Neither
+  change is merged. The pad's net is at its limit with either load on it: the SRAM branch wants its own tap off the
+  register tree, or a buffer at the pad that drives both.
 - The picker's clock gate: one gate for loads 2,200 um apart. A clone of the gate for the gate allocator's 174
   registers, made before the clock tree builder and placed at their centre (run cts_clone: flow/cts.tcl of branch
   gate-clone on run w's stitched database, judged at the clock tree stage), made it worse: the picker's own
