@@ -56,8 +56,9 @@ clk_core skew (own clock report)
   944 loads are the peak picker (767, x 1,790 to 2,596 um) and the gate allocator (174, x 401 to 1,759 um along the
   north strip), 2,200 um end to end. The clock tree builder moves each clock gate to its loads (the gate stood at
   (709, 2268) um after placement and at (1506, 1981) um after the clock tree stage, on runs t and w alike), so the
-  gated tree runs 1,100 um west to the allocator's far registers. A branch that moved every clock gate to its loads'
-  centre after global placement was tried up to the clock tree stage on run w's inputs and dropped: the builder put
+  gated tree runs 1,100 um west to the allocator's far registers. A change that moved every clock gate to its loads'
+  centre after global placement (run gate_place, not committed) was tried up to the clock tree stage on run w's inputs
+  and dropped: the builder put
   the gates back where it puts them, and the clock arrivals at that stage did not change (latest 3.166 ns, earliest
   1.752 ns, estimated).
 

@@ -54,3 +54,4 @@ closure_w_groute,2026-12-26,a551abe,global route (APB reset synchronizer at the 
 closure_w_final,2026-12-26,a551abe,final (ECO of 3fd44f3; figures of signoff_w; antenna 2 nets; 1 slew miss at the SRAM branch root's input; clk_core skew 1.897 ns; clk_apb 0.006 ns),0.153,0.0,0.045,0,6,955461
 cts_clone,2026-12-26,d30f44e,clock tree (run w's stitched database; the peak picker's clock gate cloned for the gate allocator's 174 registers; latest clk_core pin 3.882 ns estimated against 3.166 ns without the clone; not merged),-0.490,-0.84,-1.23,-,-,-
 eco_w2,2026-12-26,99c868b,ECO round 2 on run w's round 1 (buffer in front of the SRAM branch root; three antenna rounds; sign-off antenna and electrical and slack only: antenna 1 net; 3 slew pins; hold -0.112 ns at fast; not merged),-,-,-0.112,-,12,-
+gate_place,2026-12-26,-,clock tree (every clock gate over 100 um from its loads' centre moved there after global placement; flow not committed; the tree builder moved the gates again and the latest clk_core pin stayed at 3.166 ns estimated),-,-,-,-,-,-
