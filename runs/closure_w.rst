@@ -57,10 +57,9 @@ clk_core skew (own clock report)
   north strip), 2,200 um end to end. The clock tree builder moves each clock gate to its loads (the gate stood at
   (709, 2268) um after placement and at (1506, 1981) um after the clock tree stage, on runs t and w alike), so the
   gated tree runs 1,100 um west to the allocator's far registers. A change that moved every clock gate to its loads'
-  centre after global placement (run gate_place, not committed) was tried up to the clock tree stage on run w's inputs
-  and dropped: the builder put
-  the gates back where it puts them, and the clock arrivals at that stage did not change (latest 3.166 ns, earliest
-  1.752 ns, estimated).
+  centre after global placement (run gate_place, not committed) was tried up to the clock tree stage on run w's
+  inputs and dropped: the builder put the gates back where it puts them, and the clock arrivals at that stage did
+  not change (latest 3.166 ns, earliest 1.752 ns, estimated).
 
 Run v, whose placement is run t's, reads clk_core skew 1.543 ns and clk_apb 0.682 ns: the ECO's changes moved the
 latest pins by 0.1 ns from run t's, within the spread of the picker's tree.
