@@ -167,8 +167,13 @@ $(B)/eco1.stamp: $(B)/route.odb $(B)/route.spef FORCE
 $(B)/eco2.stamp: $(B)/eco1.odb $(B)/eco1.spef FORCE
 	@$(STAMP) $@ $(B)/eco1.odb $(B)/eco1_slow.spef $(B)/eco1_fast.spef $(ECO_FILES)
 
-$(B)/final_fixes.stamp: $(B)/eco2.odb FORCE
-	@$(STAMP) $@ $< $(B)/eco2_drc.rpt flow/final_fixes.tcl flow/views.tcl "$(CONFIG):Kit views,Power grid"
+$(B)/eco3.stamp: $(B)/eco2.odb $(B)/eco2.spef FORCE
+	@$(STAMP) $@ $(B)/eco2.odb $(B)/eco2_slow.spef $(B)/eco2_fast.spef $(B)/eco2_drc.rpt $(SDC_ALL) flow/eco_final.tcl \
+	  flow/eco_route.tcl flow/port_layer.tcl flow/extract.tcl flow/read_constraints.tcl flow/views.tcl \
+	  "$(CONFIG):Kit views,Synthesis,Placement,Clock tree,Routing,Routed ECO,Final ECO"
+
+$(B)/final_fixes.stamp: $(B)/eco3.odb FORCE
+	@$(STAMP) $@ $< $(B)/eco3_drc.rpt flow/final_fixes.tcl flow/views.tcl "$(CONFIG):Kit views,Power grid"
 
 $(B)/ir_eco.stamp: $(B)/fixed.odb FORCE
 	@$(STAMP) $@ $< flow/ir_eco.tcl "$(CONFIG):Power grid,Routed grid"
@@ -205,7 +210,9 @@ $(B)/%.spef: $(B)/%.odb
 # Each ECO round repairs the netlist in one session, and eco_route.tcl
 # routes the changed nets in the next. Round 1 works on the extraction of
 # the detailed route and writes eco1.odb, round 2 on the extraction of
-# round 1's route and writes eco2.odb. final_fixes.tcl writes fixed.odb,
+# round 1's route and writes eco2.odb. eco_final.tcl repairs what still
+# misses on the extraction of round 2's route and writes eco3.odb through
+# the same route script. final_fixes.tcl writes fixed.odb,
 # and the IR ECO on the top metals final.odb, final.def and final.v.
 ECO_ROUND = ECO_ROUND=$(1) ECO_IN=$(2) ECO_OUT=$(3) $(call TIMED,eco$(1)_main) $(BACKEND) flow/eco.tcl \
 	  > $(LOGS)/eco$(1)_main.log 2>&1 || { tail -20 $(LOGS)/eco$(1)_main.log; exit 1; }; \
@@ -218,8 +225,14 @@ $(B)/eco1.odb: $(B)/eco1.stamp
 $(B)/eco2.odb: $(B)/eco2.stamp
 	$(call ECO_ROUND,2,eco1,eco2)
 
+$(B)/eco3.odb: $(B)/eco3.stamp
+	ECO_IN=eco2 ECO_OUT=eco3 $(call TIMED,eco3_main) $(BACKEND) flow/eco_final.tcl \
+	  > $(LOGS)/eco3_main.log 2>&1 || { tail -20 $(LOGS)/eco3_main.log; exit 1; }; \
+	ECO_OUT=eco3 $(call TIMED,eco3_route) $(BACKEND) flow/eco_route.tcl \
+	  > $(LOGS)/eco3_route.log 2>&1 || { tail -20 $(LOGS)/eco3_route.log; exit 1; }
+
 $(B)/fixed.odb: $(B)/final_fixes.stamp
-	FIX_IN=eco2 FIX_OUT=fixed $(call TIMED,final_fixes) $(BACKEND) flow/final_fixes.tcl > $(LOGS)/final_fixes.log 2>&1 \
+	FIX_IN=eco3 FIX_OUT=fixed $(call TIMED,final_fixes) $(BACKEND) flow/final_fixes.tcl > $(LOGS)/final_fixes.log 2>&1 \
 	  || { tail -20 $(LOGS)/final_fixes.log; exit 1; }
 
 $(B)/final.odb: $(B)/ir_eco.stamp

@@ -405,3 +405,19 @@ set long_net_buffer          sg13g2_buf_8
 set macro_pin_margin         0.15
 set macro_pin_slew_limit     0.5952
 set macro_pin_cap_limit      0.064
+# ----------------------------------------------------------------------------
+# Final ECO
+# ----------------------------------------------------------------------------
+
+# The last round (eco_final.tcl) starts from the extraction of round 2's
+# route and changes few nets, so its estimates need less allowance than
+# the rounds before: setup to this margin on the flow's own timing, which
+# read 0.27 ns less than sign-off on run closure_x's worst path (-0.278
+# against -0.004 ns on fine_bank[7]'s SRAM write data)
+set final_eco_setup_margin   0.05
+
+# Cells that the last round does not use: its wire repeaters drive routed
+# lengths, and on run closure_x two sg13g2_buf_1 repeaters of round 2
+# (wire28333, wire28334), each with two antenna diodes on its net, put 12
+# pins at 1.006 to 1.07 ns of slew at the slow corner
+set final_eco_dont_use       {sg13g2_buf_1}

@@ -1,0 +1,256 @@
+# ============================================================================
+# eco_final.tcl: last timing and electrical repair on the routed chip
+# ============================================================================
+
+source flow/config.tcl
+set build_dir $::env(BUILD_DIR)
+set_thread_count $backend_thread_count
+
+# The two rounds of eco.tcl change enough nets that their estimates miss
+# what the route then makes of them: on run closure_x, round 2 ended with
+# hold met at its 0.08 ns margin and setup at +0.17 ns on estimates, and
+# sign-off read -0.018 ns of hold at the fast corner, -0.004 ns of setup
+# and 12 slew pins over 1.0 ns behind two of round 2's sg13g2_buf_1 wire
+# repeaters. This round starts from the extraction of round 2's route,
+# where every net is routed, and changes only the few nets that still miss.
+# It moves no clock buffer, so the clock trees keep their routes.
+set eco_in  $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
+puts "eco final: on $eco_in.odb, writing ${eco_out}_main.odb"
+
+read_db $build_dir/$eco_in.odb
+source flow/views.tcl
+set sdc_file $::env(SDC_FILE)
+set ::clock_tree_built 1
+source flow/read_constraints.tcl
+set_wire_parasitics
+set_propagated_clock [all_clocks]
+
+set_dont_use [get_lib_cells [lsearch -all -inline -not $dont_use_cells sg13g2_dlygate4sd*]]
+set_dont_use [get_lib_cells {sg13g2_sdfrbpq_2 sg13g2_dfrbpq_1}]
+set_dont_use [get_lib_cells $final_eco_dont_use]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/${eco_in}_$corner.spef
+}
+
+# Nets that this round changes are estimated from their Steiner trees, each
+# corner's wire capacitance scaled as the extraction is
+foreach corner $corners {
+  set scale [dict get $wire_cap_scale $corner]
+  set_wire_rc -corner $corner -signal -resistance [lindex $signal_wire_rc 0] \
+    -capacitance [expr {[lindex $signal_wire_rc 1] * $scale}]
+  set_wire_rc -corner $corner -clock -resistance [lindex $clock_tree_wire_rc 0] \
+    -capacitance [expr {[lindex $clock_tree_wire_rc 1] * $scale}]
+}
+
+# Hold into the result clocks is left out, as in eco.tcl: with both corners
+# loaded the divided result clock takes the slow latency at the fast corner
+set_false_path -hold -to [get_clocks {clk_res clk_res_fwd}]
+# The APB inputs are held against the shift mode's input delay of 0, as in
+# eco.tcl, so that one repair serves both modes
+set_input_delay -clock clk_apb -min 0.0 \
+  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+
+puts "eco final: on the extraction of $eco_in"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 4
+report_checks -path_delay max -corner slow -group_path_count 3 -digits 4
+report_check_types -max_slew -max_capacitance -violators
+
+# ----------------------------------------------------------------------------
+# State before the repair
+# ----------------------------------------------------------------------------
+
+proc plain_name {object} {
+  return [string map {\\ {}} [$object getName]]
+}
+
+proc sta_net {net} {
+  return [get_nets [string map {[ \\[ ] \\]} [plain_name $net]]]
+}
+
+proc sta_pin {iterm} {
+  set inst [string map {[ \\[ ] \\]} [plain_name [$iterm getInst]]]
+  return [get_pins "$inst/[[$iterm getMTerm] getName]"]
+}
+
+proc cell_state {inst} {
+  return [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+proc net_state {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [cell_state $inst]]
+  }
+  return [lsort $pins]
+}
+
+proc signal_net {net} {
+  return [expr {[$net getSigType] ni {POWER GROUND}}]
+}
+
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [cell_state $inst]
+}
+foreach net [$block getNets] {
+  if {[signal_net $net]} {
+    set net_before([$net getName]) [net_state $net]
+  }
+}
+
+proc changed_nets {} {
+  set changed {}
+  foreach net [$::block getNets] {
+    if {![signal_net $net]} {
+      continue
+    }
+    set name [$net getName]
+    if {![info exists ::net_before($name)] || $::net_before($name) ne [net_state $net]} {
+      lappend changed $net
+    }
+  }
+  return $changed
+}
+
+# A changed net loses its extracted parasitics and is estimated again
+proc estimate_changed_nets {} {
+  set count 0
+  foreach net [changed_nets] {
+    if {[llength [$net getITerms]] > 1} {
+      est::estimate_parasitic_net [sta_net $net]
+      incr count
+    }
+  }
+  puts "eco final: $count changed nets estimated"
+}
+
+proc new_hold_buffers {} {
+  return [lmap inst [$::block getInsts] {expr {
+    ![info exists ::before([$inst getName])] && [string match hold* [$inst getName]] ? $inst : [continue]}}]
+}
+
+# Each new hold buffer moves among the pins that it delays, so that the
+# driver keeps the routed wire that the extraction showed it could drive
+# (see eco.tcl)
+proc place_hold_buffers {} {
+  set moved 0
+  foreach inst [new_hold_buffers] {
+    set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      incr x [expr {round($pin_x / [llength $loads])}]
+      incr y [expr {round($pin_y / [llength $loads])}]
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    if {abs($inst_x - $x) + abs($inst_y - $y) > 20 * $::dbu} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "eco final: $moved hold buffers moved among their loads"
+}
+
+# ----------------------------------------------------------------------------
+# Repairs
+# ----------------------------------------------------------------------------
+
+# The repairs treat the design as unrouted, as in eco.tcl, since the
+# resizer's routed estimates come from global routes that the detailed
+# route's database does not carry for every pin (GRT-0703)
+set_routing_layers -signal $route_layers -clock $clock_route_layers
+remove_fillers
+global_route -start_incremental -allow_congestion
+rename design_is_routed routed_design_check
+proc design_is_routed {args} {
+  return 0
+}
+
+# Slews, then setup, then hold, twice: the second pass repairs what the
+# hold buffers cost in slews and setup and ends on hold, so that no setup
+# move is left to undo a hold buffer's margin
+for {set pass 1} {$pass <= 2} {incr pass} {
+  repair_design -slew_margin $eco_slew_margin
+  estimate_changed_nets
+  repair_timing -setup -setup_margin $final_eco_setup_margin -repair_tns 100 -skip_buffer_removal
+  estimate_changed_nets
+  repair_timing -hold -hold_margin $hold_margin
+  place_hold_buffers
+  estimate_changed_nets
+  puts "eco final: pass $pass done"
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
+rename design_is_routed {}
+rename routed_design_check design_is_routed
+puts "eco final: after the repairs"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# ----------------------------------------------------------------------------
+# Legalization and routes of the changed nets
+# ----------------------------------------------------------------------------
+
+# Only new and resized cells move (see eco.tcl)
+set locked {}
+set moved_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && $before($name) eq [cell_state $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } else {
+    incr moved_cells
+  }
+}
+puts "eco final: $moved_cells new or changed cells to legalize"
+detailed_placement -max_displacement $max_displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set touched [dict create]
+foreach net [changed_nets] {
+  dict set touched [$net getName] $net
+}
+# Nets in a marker of the route before are routed again (see eco.tcl)
+set marker_report $build_dir/${eco_in}_drc.rpt
+if {![file exists $marker_report]} {
+  error "eco final: no marker report $marker_report"
+}
+set handle [open $marker_report]
+set marker_nets 0
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [signal_net $net] && ![dict exists $touched $name]} {
+    dict set touched $name $net
+    incr marker_nets
+  }
+}
+close $handle
+puts "eco final: $marker_nets nets of router markers to route again"
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco final: [dict size $touched] nets to route again"
+
+global_route -end_incremental -allow_congestion
+write_db $build_dir/${eco_out}_main.odb
