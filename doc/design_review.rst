@@ -151,6 +151,13 @@ No.  Failing case                                Severity  Fix                  
      Metal2 ratio, and the same nets stayed                input gate takes the net's wire.
      over the ratio through every round (runs
      closure_w and eco_w2).
+24   The ECO rounds estimate the nets that       serious   A final ECO round repairs slews, setup    closure_z (SIGNOFF
+     they change from Steiner trees: round 2               and hold on the extraction of round 2's   PASS: setup +0.131
+     of run closure_x ended at +0.08 ns of                 route, without sg13g2_buf_1, and routes   ns, hold +0.093 ns,
+     hold and +0.17 ns of setup on them, sign-             the few nets it changes                   no slew miss)
+     off read -0.018 and -0.004 ns, and two                (flow/eco_final.tcl).
+     of its sg13g2_buf_1 repeaters put 12
+     pins over 1.0 ns of slew.
 ===  ==========================================  ========  ========================================  ======================
 
 ===================

@@ -58,3 +58,7 @@ gate_place,2026-12-26,-,clock tree (every clock gate over 100 um from its loads'
 eco_x,2026-12-26,ef2ec0d,ECO round 1 alone on run w's detailed route (Metal1 adjustment 0.9 of the ECO's incremental global route: 68 antenna nets after the route against 64 and 4 after the antenna round against 5; taken out by 6a81922; then the antenna buffers of 9741486 on its result: 4 pins to 0),-,-,-,-,3,-
 closure_x_final,2026-12-26,335b27c,final (buffer beside the clk_core pad; antenna buffers; figures of signoff_x; slew 12 pins at slow; clk_core skew 1.898 ns; antenna 0),-0.004,-0.004,-0.018,0,-,956746
 closure_y_final,2026-12-26,97f6ff3,final (run x's detailed route; the ECO moves the SRAM branch root onto the pad buffer's net: lead 0.604 ns; figures of signoff_y; slew 15 pins at slow with the root's input at 1.216 ns; not merged),-0.079,-0.087,-,0,-,-
+cts_alloc,2026-12-26,1b66be1,clock tree and global route (run x's stitched database; the gate allocator's leaves fed from the picker's clock gate by a buffered path of their own; largest guide excess on the picker's tree 59 um against 1344 um on run x; not merged),-,-,-,-,-,-
+closure_alloc,2026-12-26,1b66be1,detailed route (make signoff in a clone of branch cts-alloc-path; stopped in ECO round 1; allocator's latest clock pin 4.024 ns extracted against 3.830 ns on run x's route: one leaf 620 um from its fanout buffer; not merged),-,-,-,-,-,-
+closure_z_final,2026-12-26,5b3c599,final (run x's build from ECO round 2; final ECO round on round 2's extraction: 31 hold buffers and 2 repeaters resized; figures of signoff_z: SIGNOFF PASS; clk_core skew 1.896 ns),0.131,0,0.093,0,-,957279
+release_z,2026-12-26,5b3c599,release (signoff run --release on closure_z's build: SIGNOFF PASS; 30 passed; release 1.0),0.131,0,0.093,0,-,957279

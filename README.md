@@ -8,46 +8,45 @@ histogram with the transmitted code, picks and interpolates the peaks, sends dep
 
 ![Routed chip](runs/final_chip.png)
 
-The picture is the final database of run closure_x, built with `make signoff` in a clean clone of commit 335b27c
-(branch rc-x): the flow of main at 9741486 (a buffer beside the clk_core pad, antenna buffers after the ECO route's
-antenna round), with an empty pending file, started from a copy of run closure_w's build folder whose stamps matched
-up to scan stitching (see runs/closure_x.rst).
+The picture is the final database of run closure_z, built with `make signoff` in a clean clone of commit 5b3c599
+(branch rc-z): the flow of main at e9ea312 (a final ECO round on the extraction of round 2's route) with an empty
+pending file, started from a copy of run closure_x's build folder whose stamps matched up to ECO round 2 (see
+runs/closure_z.rst). Main carries the same flow and the same empty pending file from this record on.
 
 ## Targets and results
 
-The chip is **not signed off**. signoff_x, the full sign-off run of closure_x's final database and GDS (recorded in
-runs/signoff.csv), ends SIGNOFF FAIL on two checks, both in signoff/pending: slack (setup -0.004 ns on one SRAM
-write-data pin, hold -0.018 ns at fast on 6 endpoints) and electrical (12 signal pins from 1.006 to 1.07 ns of slew
-at the slow corner, on two nets driven by the ECO's sg13g2_buf_1 wire repeaters). Every other check passes, antenna and the clock pins now among them. `make signoff` ran all its
-own scripts on the same build; they pass except the clock report, which misses the specification's clk_core skew
-(flow/clock_report.tcl). The table gives each target with its measured figure and the run that made it; run
-closure_w (signoff_w, runs/closure_w.rst) is the one before, and run closure_y (signoff_y) the same build with the
-SRAM branch root moved in the ECO, not merged.
+The chip is **signed off**: signoff_z, the full sign-off run of closure_z's final database and GDS (recorded in
+runs/signoff.csv), ends SIGNOFF PASS with every check passed, and release_z, `signoff run --release` on the same
+build, ends SIGNOFF PASS (30 passed, the record check among them). This is **release 1.0**: commit 5b3c599 (branch
+rc-z). `make signoff` ran all its own scripts on the same build; they pass except the clock report, which misses the
+specification's clk_core skew (1.896 ns against 1.5 ns, flow/clock_report.tcl), so `make signoff` exits 2 after the
+last check. The table gives each target with its measured figure and the run that made it; run closure_x (signoff_x,
+runs/closure_x.rst) is the one before.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, func and mbist | WNS >= 0 | **-0.004 ns** (fine_bank[7] modify_addr[2] to its SRAM's B_DIN[17], 1 endpoint); the flow's own routed report (5% OCV) reads -0.278 ns; run w +0.153 ns | signoff_x |
-| Hold, every mode and corner | >= 0 | **-0.018 ns** at fast in every mode (u_event_router access_word[3] to fine_bank[6] test_wr_reg's scan input, 6 endpoints); +0.121 ns at slow; run w +0.045 ns | signoff_x |
-| Recovery and removal | >= 0 | met | signoff_x |
-| Clock pin slew, typical corner; port-register skew | <= 150 ps; sign-off's bars | met: every item of the clocks check passes (131 ps worst at typical) | signoff_x |
-| Clock insertion and skew, slow corner (specification's targets) | clk_core 5.0 and 1.5 ns, clk_apb 4.0 and 0.6 ns | clk_core 3.86 ns and **1.898 ns** (the gate allocator's registers behind the peak picker's clock gate, 3.855 ns, against the SRAM pins' 1.957 ns; run w 1.897 ns, run t 1.439 ns); clk_apb 1.48 ns and 0.005 ns, met; clk_res and clk_sns met | closure_x (flow/clock_report.tcl) |
-| Flyback readout | <= 30,000 cycles | 28,812 cycles | signoff_x bench |
-| Lost events at full link rate | 0 | 0 | signoff_x bench |
-| Static IR drop per rail at the virus power | <= 1.6% | VDD 0.224% (2.69 mV), VSS 0.201% (2.41 mV) at virus_events (78.11 mW), after the TopMetal2 ECO; on run p's database the ECO took VDD from 0.296% to 0.214% | signoff_x, runs/ir_hotspot.rst |
-| Slew, capacitance, fanout | none over the limits | **12 slew pins** at slow, 1.006 to 1.07 ns against 1.0 ns (worst place21768/A): two nets driven by the ECO's sg13g2_buf_1 wire repeaters, each with two antenna diodes; none at typical or fast; no clock pin (run w's miss at the SRAM branch root is gone); no capacitance miss | signoff_x |
-| Antenna | none | met: no net over the ratio (run w: 2) | signoff_x |
-| Hold buffers | < 10% of cell area | 3.01% | closure_x final (flow/hold_share.py) |
-| Core utilization | 53% at the floorplan | 53.0% floorplan, 56.8% placed, 59.2% final | closure_x (flow/utilization.py) |
+| Setup, slow corner, func and mbist | WNS >= 0 | +0.131 ns (fine_bank[7] modify_addr[2] to its SRAM's B_DIN[13]); shift +5.021 ns; run x -0.004 ns | signoff_z |
+| Hold, every mode and corner | >= 0 | +0.093 ns at fast in every mode (sns_data[17] to u_sensor_link data_q[17]); +0.302 ns at slow; run x -0.018 ns | signoff_z |
+| Recovery and removal | >= 0 | met (removal +0.249 ns at fast) | signoff_z |
+| Clock pin slew, typical corner; port-register skew | <= 150 ps; sign-off's bars | met: every item of the clocks check passes (131 ps worst at typical) | signoff_z |
+| Clock insertion and skew, slow corner (specification's targets) | clk_core 5.0 and 1.5 ns, clk_apb 4.0 and 0.6 ns | clk_core 3.86 ns and **1.896 ns** (the gate allocator's registers behind the peak picker's clock gate, 3.855 ns, against an SRAM pin's 1.960 ns; without the allocator's branch the latest pin is a bank register at 3.259 ns, run x); clk_apb 1.48 ns and 0.005 ns, met; clk_res and clk_sns met | closure_z (flow/clock_report.tcl) |
+| Flyback readout | <= 30,000 cycles | 28,812 cycles | signoff_z bench |
+| Lost events at full link rate | 0 | 0 | signoff_z bench |
+| Static IR drop per rail at the virus power | <= 1.6% | VDD 0.224% (2.69 mV), VSS 0.201% (2.41 mV) at virus_events (78.12 mW), after the TopMetal2 ECO; 0.280% and 0.251% at 1.25 times the virus power against 2%; on run p's database the ECO took VDD from 0.296% to 0.214% | signoff_z, runs/ir_hotspot.rst |
+| Slew, capacitance, fanout | none over the limits | none in any mode or corner (run x: 12 slew pins at slow behind two sg13g2_buf_1 repeaters) | signoff_z |
+| Antenna | none | met | signoff_z |
+| Hold buffers | < 10% of cell area | 3.06% | closure_z final (flow/hold_share.py) |
+| Core utilization | 53% at the floorplan | 53.0% floorplan, 56.8% placed, 59.2% final | closure_z (flow/utilization.py) |
 | Instances | about 31,000 | 38,601 at synthesis (38,496 standard cells without buffers and ties, 13 macros, 92 pads) | closure_rtl_k |
-| Die | at most 8,211,300 um2 | 3,020 x 2,700 um = 8,154,000 um2 | signoff_x |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 (survivors 29, 96, 102, 107, 108 in tests/cases/README.rst) | signoff_x |
-| Coverage | 90% lines and branches | pass (99.2% lines, 98.4% branches on signoff_w; the same RTL and bench) | signoff_x |
-| Router markers, shorts | none | no short in sign-off's routing check | signoff_x |
-| Signal nets without wires | none | 0 of 51,849 (flow/route_opens.py) | closure_x |
-| Global route overflow | 0 | 0 gcells | closure_x |
-| DRC | clean | clean, density included (the kit's extra rules not run, as sign-off decides at this size) | signoff_x |
-| RTL against the final netlist, equivalence, LVS | pass, pass, clean | pass, pass, clean | signoff_x |
-| Scan shift, memory BIST on the final netlist | pass | SCAN PASS (1,033 shift cycles), BIST PASS (all 13 macros), FOURSTATE PASS | closure_x |
+| Die | at most 8,211,300 um2 | 3,020 x 2,700 um = 8,154,000 um2 | signoff_z |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20, 3 more proved equivalent (survivors 29, 96, 102, 107, 108 in tests/cases/README.rst) | signoff_z |
+| Coverage | 90% lines and branches | 99.2% lines (1,309 of 1,320), 98.4% branches (569 of 578) | signoff_z |
+| Router markers, shorts | none | 0 shorts, 0 rule violations, 0 of 51,952 signal nets open in sign-off's routing check | signoff_z |
+| Signal nets without wires | none | 0 of 51,880 (flow/route_opens.py) | closure_z |
+| Global route overflow | 0 | 0 gcells | closure_x (the same global route) |
+| DRC | clean | clean, density included (the kit's extra rules not run, as sign-off decides at this size) | signoff_z |
+| RTL against the final netlist, equivalence, LVS | pass, pass, clean | pass, pass, clean (194,827 instances, 52,340 nets, 72 ports compared) | signoff_z |
+| Scan shift, memory BIST on the final netlist | pass | SCAN PASS (1,033 shift cycles), BIST PASS (all 13 macros), FOURSTATE PASS | closure_z |
 
 Core rectangle (fixed at the RTL freeze): 2,346.72 um x 2,026.08 um, lower left at (336.48, 336.42) um. Die:
 3,020 um x 2,700 um.
@@ -77,7 +76,7 @@ the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make stitch` | eight scan chains, `stitch.odb`, `chains.rpt` |
 | `make cts` | clock trees with the early SRAM branch, hold repair |
 | `make groute` | macro detours, global route, setup repair on the routes, antenna diodes, fill |
-| `make route` | detailed route (`route.odb`), two ECO rounds on the extracted routes (`eco1.odb`, `eco2.odb`), final fixes and the top-metal IR ECO (`final.odb`), routed timing reports |
+| `make route` | detailed route (`route.odb`), two ECO rounds on the extracted routes (`eco1.odb`, `eco2.odb`), a final ECO round on round 2's extraction for what still misses (`eco3.odb`, flow/eco_final.tcl), final fixes and the top-metal IR ECO (`final.odb`), routed timing reports |
 | `make gds`, `make signoff` | GDS with seal ring (held to the die by `flow/seal_check.py`), the kit's metal fill and own Activ, GatPoly and metal fill (`flow/fill_feol.py`); the sign-off run (recorded in runs/signoff.csv) and the project's own scripts, clock targets included |
 | `make views`, `make pads` | hand-off views of the final database in `build/alabama_ldp/views`; the pad list doc/pads.rst |
 | `make floorplan-check`, `make stitch-check` | floorplan, pin-side, macro and chain targets |
@@ -114,32 +113,34 @@ Run closure_w (signoff_w) adds the clk_apb skew target (0.006 ns, the APB reset 
 slave), the SRAM input slews (fine_bank[2]'s B_DIN no longer a miss) and hold at +0.045 ns, with setup at +0.153 ns.
 Run closure_x (signoff_x) adds, both passing in sign-off: the antenna check (a buffer in front of each gate pin that
 the ECO route's antenna round leaves over the ratio) and no clock pin over its slew limit (a buffer beside the
-clk_core pad drives the pad's loads).
+clk_core pad drives the pad's loads). Run closure_z (signoff_z) adds the last two: slack (setup +0.131 ns, hold
++0.093 ns at fast) and electrical (no pin over a limit), from a final ECO round on the extraction of round 2's
+route (flow/eco_final.tcl), and signs the chip off; its release run passes (release 1.0).
 
-Open (each sign-off item stands in signoff/pending with its figure; runs/closure_x.rst):
+Open (signoff/pending has no row; runs/closure_z.rst):
 
-- Slack, by small margins: setup -0.004 ns on fine_bank[7]'s write data (the same path as on runs t to w, +0.153 ns
-  on w) and hold -0.018 ns at fast on 6 endpoints into fine_bank[6]'s scan inputs. The SRAM branch now taps the
-  register tree, and its routed lead read 0.467 ns against 0.6 ns in ECO round 1, where the delay cells can only
-  lower it; hold repair at the SRAM inputs took 749 buffers in that round.
-- Electrical, 12 slew pins at slow (1.006 to 1.07 ns against 1.0 ns): the outputs and loads of two nets that the
-  ECO's long-wire repair drives with sg13g2_buf_1 repeaters, each net with two antenna diodes.
+- clk_core's skew is 1.896 ns against the specification's 1.5 ns on run z (1.898 ns on x, 1.439 ns on t), so the
+  clock report fails in `make signoff`: the latest pins are the gate allocator's registers behind the peak picker's
+  clock gate (3.855 ns); without them the latest pin is a bank register at 3.259 ns, 1.30 ns after the earliest SRAM
+  pin. Cause: that gated tree runs along the gate map's channel, and two of its nets take about 2.0 mm of route for
+  about 370 um, out of the channel north of the core edge and back, as the channel's horizontal tracks under the
+  gate map are taken. Tried: moving clock gates at placement (no effect), a clone of the gate for the allocator
+  (the picker's registers came later), an incremental global route of the two nets (same guides), and a buffered
+  path of the allocator's own from the gate after the tree builder (branch cts-alloc-path; its global route clears
+  the detours, its first detailed route put one leaf 620 um from its fanout buffer and read 4.024 ns; the second
+  version groups the leaves and is not yet judged on a routed database).
+- Clock routes cannot cross a macro column vertically (Metal2 and Metal4 are blocked over the macros, and clocks
+  route on Metal3 to Metal5): four leaves of the register tree take about 2 mm round the west strip for about
+  500 um. Not changed.
 - Tried on run x's route and not merged (run closure_y, branch eco-root-move): moving the SRAM branch root onto
-  the pad buffer's net in the ECO when the routed lead is short. The lead came right (0.604 ns) and hold passed,
-  but the ECO's route of that net took 3,298 um for 1,112 um of pins, and the root's input read 1.216 ns (15 slew
-  pins, 2 at typical), with setup at -0.079 ns.
-- clk_core's skew is 1.898 ns against 1.5 ns on run x (1.897 ns on w, 1.439 ns on t): the latest pins are the gate
-  allocator's registers behind the peak picker's clock gate. The cause is traced to the routes: two nets of that
-  gated tree take about 1.9 to 2.1 mm of wire for about 360 um between their pins, around the north edge and back
-  through the gate map's channel, whose Metal3 is full for clock routes (an incremental global route of those two
-  nets alone gave guides of the same length). Moving clock gates at placement has no effect, and a clone of the gate
-  for the allocator made the picker's own registers later at the clock tree stage (runs/closure_w.rst).
+  the pad buffer's net in the ECO when the routed lead is short; the ECO's route of that net took 3,298 um for
+  1,112 um of pins, and the root's input read 1.216 ns.
 - The bank and register file regions of placement have no effect, since neither placer honours a region whose
   cells are not in a group (design review row 20, runs/place_pins.rst). fine_bank[2]'s write data logic stays north
   of its macro.
 - The buffered clock trunk of the closure issue has not been built.
-- Release 1.0 is not made, since the chip is not signed off. `signoff run --release` cannot be combined with
-  `--record` in one run, so the release run follows the recorded sign-off run on the same build.
+- `signoff run --release` cannot be combined with `--record` in one run, so the release run follows the recorded
+  sign-off run on the same build.
 - About 38,600 instances against the planned 31,000, with LANES at the floor of 26 (specification, Readout time and
   lanes).
 
