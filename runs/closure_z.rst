@@ -109,8 +109,15 @@ strip), against 1,344 um on run x. Run closure_alloc, ``make signoff`` in a clon
 round 1: on the extraction of its detailed route (slow corner, a session set up as the clock report's) the allocator's
 latest pin read 4.024 ns against 3.830 ns on run x's detailed route, since the stage that splits fanout had put one
 leaf 620 um from its buffer (0.72 ns of slew): it cuts loads into columns by x with no limit on their width. The
-branch's second commit groups the leaves by x under buffers of their own (at most 8, at most 200 um wide) and moves
-only the leaves west of the gate.
+branch's second commit (f5f124e) moves only the leaves west of the gate and groups them by x under buffers of their
+own (at most 8 leaves, at most 200 um wide). Run alloc_route (the clock tree, global route and detailed route stages
+of that commit in the same clone, on run x's stitched database) reads, on the extraction of its detailed route and in
+the same kind of session: the allocator's latest pin 3.335 ns, the picker's 3.243 ns, the other registers counted
+1.766 to 3.146 ns (the session leaves out the sensor link, event FIFO, APB slave, reset synchronizers, clock divider
+and result port) and the SRAM pins 1.976 to 2.560 ns, so 1.569 ns from the earliest to the latest pin, against 2.096
+ns on run x's detailed route (3.830 and 1.734 ns). On run x, the ECO and final stages moved the extremes to 3.855 and
+1.957 ns. The branch, with its pending file emptied (77fda0a), was started as run closure_alloc2 from that detailed
+route; it is not judged in this record.
 
 Release run
 -----------

@@ -62,3 +62,4 @@ cts_alloc,2026-12-26,1b66be1,clock tree and global route (run x's stitched datab
 closure_alloc,2026-12-26,1b66be1,detailed route (make signoff in a clone of branch cts-alloc-path; stopped in ECO round 1; allocator's latest clock pin 4.024 ns extracted against 3.830 ns on run x's route: one leaf 620 um from its fanout buffer; not merged),-,-,-,-,-,-
 closure_z_final,2026-12-26,5b3c599,final (run x's build from ECO round 2; final ECO round on round 2's extraction: 31 hold buffers and 2 repeaters resized; figures of signoff_z: SIGNOFF PASS; clk_core skew 1.896 ns),0.131,0,0.093,0,-,957279
 release_z,2026-12-26,5b3c599,release (signoff run --release on closure_z's build: SIGNOFF PASS; 30 passed; release 1.0),0.131,0,0.093,0,-,957279
+alloc_route,2026-12-26,f5f124e,detailed route (clock tree to detailed route of branch cts-alloc-path's second commit on run x's stitched database: allocator's leaves west of the gate grouped by x; allocator's latest clock pin 3.335 ns extracted; 1.569 ns from earliest to latest counted pin against 2.096 ns on run x's route),-,-,-,-,-,-

@@ -126,9 +126,12 @@ Open (signoff/pending has no row; runs/closure_z.rst):
   about 370 um, out of the channel north of the core edge and back, as the channel's horizontal tracks under the
   gate map are taken. Tried: moving clock gates at placement (no effect), a clone of the gate for the allocator
   (the picker's registers came later), an incremental global route of the two nets (same guides), and a buffered
-  path of the allocator's own from the gate after the tree builder (branch cts-alloc-path; its global route clears
-  the detours, its first detailed route put one leaf 620 um from its fanout buffer and read 4.024 ns; the second
-  version groups the leaves and is not yet judged on a routed database).
+  path of the allocator's own from the gate after the tree builder (branch cts-alloc-path). Its global route clears
+  the detours; its first version put one leaf 620 um from its fanout buffer (4.024 ns after the detailed route); the
+  second (f5f124e) groups the leaves by x, and its detailed route reads the allocator's latest pin at 3.335 ns and
+  1.569 ns from the earliest to the latest pin, against 3.830 and 2.096 ns on run x's detailed route (run
+  alloc_route, runs/closure_z.rst). It is not merged: it needs the ECO, sign-off and own scripts of a full run
+  (closure_alloc2, started, not recorded).
 - Clock routes cannot cross a macro column vertically (Metal2 and Metal4 are blocked over the macros, and clocks
   route on Metal3 to Metal5): four leaves of the register tree take about 2 mm round the west strip for about
   500 um. Not changed.
