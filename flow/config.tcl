@@ -245,6 +245,11 @@ set clock_wire_limit         600
 # Buffer beside the clk_core pad that drives the pad's loads (see cts.tcl)
 set clock_feed_buffer        sg13g2_buf_16
 
+# The gate allocator's registers behind the peak picker's clock gate get a
+# path of their own from the gate (see cts.tcl)
+set alloc_clock_gate         u_core/u_clock_gate_pick/u_cell
+set alloc_register_pattern   u_core/u_gate_alloc/*
+
 # Clock nets route on Metal3 to Metal5, and the tree is built for the
 # mean resistance and capacitance of Metal4 and Metal5 (Metal3 has the
 # same thickness). On the stock layers the trees came to 4.5 to 7.4 ns of

@@ -157,6 +157,150 @@ puts "cts: feed buffer [plain_name [[$feed_net getFirstOutput] getInst]] at $fee
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Gate allocator's clock path
+# ----------------------------------------------------------------------------
+
+# The peak picker's clock gate also clocks the gate allocator: the picker's
+# registers in the north-east, the allocator's in the north-west strip,
+# 2,200 um apart along the core's north edge. The builder runs that gate's
+# tree along their common row, the gate map's channel, where the router took
+# two of its nets 1.9 to 2.1 mm round for about 360 um of pins on runs
+# closure_w and closure_x, and the allocator's registers came latest on
+# clk_core (3.855 ns against the SRAM pins' 1.957 ns on run x: skew 1.898 ns
+# against 1.5 ns). The leaf buffers whose registers all belong to the
+# allocator are cut from that tree and fed by a path of their own from the
+# gate: along the gate's channel, south of the top macro row, to the
+# registers' x in the west strip and up to them, with a buffer at least
+# every clock_buffer_distance. Buffers left without loads are taken out.
+proc path_points {points spacing} {
+  set length 0.0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set length [expr {$length + [distance $from $to]}]
+  }
+  set steps [expr {max(1, int(ceil($length / $spacing)))}]
+  set places {}
+  for {set step 0} {$step <= $steps} {incr step} {
+    set left [expr {$length * $step / $steps}]
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+      set leg [distance $from $to]
+      if {$left <= $leg || $to eq [lindex $points end]} {
+        set share [expr {$leg > 0 ? min(1.0, $left / double($leg)) : 0.0}]
+        lappend places [list \
+          [expr {round([lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0]))}] \
+          [expr {round([lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1]))}]]
+        break
+      }
+      set left [expr {$left - $leg}]
+    }
+  }
+  return $places
+}
+
+# Nets are named, not held, since a net is destroyed with its buffer
+proc remove_unloaded_buffers {names} {
+  set removed 0
+  while {[llength $names]} {
+    set name  [lindex $names 0]
+    set names [lrange $names 1 end]
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+    }
+    # The driver of a net left without loads goes next
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+      set driver [[lindex [$net getITerms] 0] getInst]
+      if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        lappend names [[[$driver findITerm A] getNet] getName]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+      }
+    }
+  }
+  return $removed
+}
+
+set alloc_gate "NULL"
+foreach inst [$block getInsts] {
+  if {[plain_name $inst] eq $alloc_clock_gate} {
+    set alloc_gate $inst
+  }
+}
+if {$alloc_gate eq "NULL"} {
+  error "cts: no clock gate $alloc_clock_gate"
+}
+set alloc_gclk [[$alloc_gate findITerm GCLK] getNet]
+set alloc_tree [buffer_tree $alloc_gclk]
+set alloc_leaves {}
+set alloc_registers 0
+foreach net $alloc_tree {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set registers [lmap iterm $loads {expr {[[$iterm getMTerm] getName] eq "CLK" &&
+    [string match $alloc_register_pattern [plain_name [$iterm getInst]]] ? $iterm : [continue]}}]
+  incr alloc_registers [llength $registers]
+  set driver [$net getFirstOutput]
+  if {[llength $loads] > 0 && [llength $registers] == [llength $loads] && $driver ne "NULL"
+      && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    lappend alloc_leaves [[$driver getInst] findITerm A]
+  }
+}
+if {[llength $alloc_leaves] == 0} {
+  error "cts: no leaf buffer of $alloc_register_pattern behind $alloc_clock_gate"
+}
+set moved_registers 0
+foreach input $alloc_leaves {
+  incr moved_registers [expr {[llength [[[[$input getInst] findITerm X] getNet] getITerms]] - 1}]
+}
+set gate_place [pin_centre [$alloc_gate findITerm GCLK]]
+set leaf_centre [list \
+  [expr {round([mean [lmap iterm $alloc_leaves {lindex [pin_centre $iterm] 0}]])}] \
+  [expr {round([mean [lmap iterm $alloc_leaves {lindex [pin_centre $iterm] 1}]])}]]
+set corner_place [list [lindex $leaf_centre 0] [lindex $gate_place 1]]
+set places [path_points [list $gate_place $corner_place $leaf_centre] [expr {$clock_buffer_distance * $dbu}]]
+set old_nets {}
+foreach input $alloc_leaves {
+  lappend old_nets [[$input getNet] getName]
+  $input disconnect
+}
+set path_master [[ord::get_db] findMaster $clock_root_buffer]
+set input_net $alloc_gclk
+set index 0
+foreach place $places {
+  set buffer [odb::dbInst_create $block $path_master clk_alloc_path_$index]
+  set output [odb::dbNet_create $block clk_alloc_path_net_$index]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm X] connect $output
+  $output setSigType CLOCK
+  $buffer setLocation {*}$place
+  $buffer setPlacementStatus PLACED
+  set input_net $output
+  incr index
+}
+foreach input $alloc_leaves {
+  $input connect $input_net
+}
+set removed [remove_unloaded_buffers [lsort -unique $old_nets]]
+puts "cts: $moved_registers of $alloc_registers registers of $alloc_register_pattern on [llength $alloc_leaves] leaves\
+  fed by $index buffers from [plain_name $alloc_gate] at [lmap value $gate_place {expr {$value / $dbu}}] um\
+  through [lmap value $corner_place {expr {$value / $dbu}}] um; $removed buffers without loads removed"
+
+# ----------------------------------------------------------------------------
 # SRAM clock branch
 # ----------------------------------------------------------------------------
 
