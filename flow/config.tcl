@@ -249,6 +249,8 @@ set clock_feed_buffer        sg13g2_buf_16
 # path of their own from the gate (see cts.tcl)
 set alloc_clock_gate         u_core/u_clock_gate_pick/u_cell
 set alloc_register_pattern   u_core/u_gate_alloc/*
+# Widest group of the allocator's leaves under one buffer (um)
+set alloc_group_span         200
 
 # Clock nets route on Metal3 to Metal5, and the tree is built for the
 # mean resistance and capacitance of Metal4 and Metal5 (Metal3 has the

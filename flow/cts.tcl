@@ -236,6 +236,7 @@ proc remove_unloaded_buffers {names} {
   return $removed
 }
 
+set group_count 0
 set alloc_gate "NULL"
 foreach inst [$block getInsts] {
   if {[plain_name $inst] eq $alloc_clock_gate} {
@@ -263,42 +264,75 @@ foreach net $alloc_tree {
 if {[llength $alloc_leaves] == 0} {
   error "cts: no leaf buffer of $alloc_register_pattern behind $alloc_clock_gate"
 }
+# Only the leaves west of the gate take the new path: those east of it sit
+# beside the picker's registers, whose tree reaches them without crossing
+# the channel
+set gate_place [pin_centre [$alloc_gate findITerm GCLK]]
+set alloc_leaves [lmap input $alloc_leaves {expr {
+  [lindex [pin_centre $input] 0] < [lindex $gate_place 0] ? $input : [continue]}}]
+if {[llength $alloc_leaves] == 0} {
+  error "cts: no leaf buffer of $alloc_register_pattern west of $alloc_clock_gate"
+}
 set moved_registers 0
 foreach input $alloc_leaves {
   incr moved_registers [expr {[llength [[[[$input getInst] findITerm X] getNet] getITerms]] - 1}]
 }
-set gate_place [pin_centre [$alloc_gate findITerm GCLK]]
-set leaf_centre [list \
-  [expr {round([mean [lmap iterm $alloc_leaves {lindex [pin_centre $iterm] 0}]])}] \
-  [expr {round([mean [lmap iterm $alloc_leaves {lindex [pin_centre $iterm] 1}]])}]]
-set corner_place [list [lindex $leaf_centre 0] [lindex $gate_place 1]]
-set places [path_points [list $gate_place $corner_place $leaf_centre] [expr {$clock_buffer_distance * $dbu}]]
+# The leaves lie along the channel, so they are grouped by x: at most
+# clock_cluster_size to a group, and no wider than alloc_group_span. Each
+# group gets a buffer at its centre, and the path ends at their centre.
+set sorted [lsort -integer -index 1 [lmap input $alloc_leaves {list $input {*}[pin_centre $input]}]]
+set groups {}
+set group  {}
+foreach entry $sorted {
+  if {[llength $group] == $clock_cluster_size
+      || ([llength $group] > 0 && [lindex $entry 1] - [lindex $group 0 1] > $alloc_group_span * $dbu)} {
+    lappend groups $group
+    set group {}
+  }
+  lappend group $entry
+}
+lappend groups $group
+set group_places [lmap group $groups {list \
+  [expr {round([mean [lmap entry $group {lindex $entry 1}]])}] \
+  [expr {round([mean [lmap entry $group {lindex $entry 2}]])}]}]
+set path_end [list \
+  [expr {round([mean [lmap place $group_places {lindex $place 0}]])}] \
+  [expr {round([mean [lmap place $group_places {lindex $place 1}]])}]]
+set corner_place [list [lindex $path_end 0] [lindex $gate_place 1]]
+set places [path_points [list $gate_place $corner_place $path_end] [expr {$clock_buffer_distance * $dbu}]]
 set old_nets {}
 foreach input $alloc_leaves {
   lappend old_nets [[$input getNet] getName]
   $input disconnect
 }
 set path_master [[ord::get_db] findMaster $clock_root_buffer]
-set input_net $alloc_gclk
-set index 0
-foreach place $places {
-  set buffer [odb::dbInst_create $block $path_master clk_alloc_path_$index]
-  set output [odb::dbNet_create $block clk_alloc_path_net_$index]
+proc clock_buffer {master name input_net place} {
+  set buffer [odb::dbInst_create $::block $master $name]
+  set output [odb::dbNet_create $::block ${name}_net]
   [$buffer findITerm A] connect $input_net
   [$buffer findITerm X] connect $output
   $output setSigType CLOCK
   $buffer setLocation {*}$place
   $buffer setPlacementStatus PLACED
-  set input_net $output
+  return $output
+}
+set input_net $alloc_gclk
+set index 0
+foreach place $places {
+  set input_net [clock_buffer $path_master clk_alloc_path_$index $input_net $place]
   incr index
 }
-foreach input $alloc_leaves {
-  $input connect $input_net
+foreach group $groups place $group_places {
+  set group_net [clock_buffer $path_master clk_alloc_group_[incr group_count] $input_net $place]
+  foreach entry $group {
+    [lindex $entry 0] connect $group_net
+  }
 }
 set removed [remove_unloaded_buffers [lsort -unique $old_nets]]
 puts "cts: $moved_registers of $alloc_registers registers of $alloc_register_pattern on [llength $alloc_leaves] leaves\
-  fed by $index buffers from [plain_name $alloc_gate] at [lmap value $gate_place {expr {$value / $dbu}}] um\
-  through [lmap value $corner_place {expr {$value / $dbu}}] um; $removed buffers without loads removed"
+  in [llength $groups] groups fed by $index buffers from [plain_name $alloc_gate] at\
+  [lmap value $gate_place {expr {$value / $dbu}}] um through [lmap value $corner_place {expr {$value / $dbu}}] um;\
+  $removed buffers without loads removed"
 
 # ----------------------------------------------------------------------------
 # SRAM clock branch
