@@ -428,3 +428,18 @@ set final_eco_setup_margin   0.05
 # (wire28333, wire28334), each with two antenna diodes on its net, put 12
 # pins at 1.006 to 1.07 ns of slew at the slow corner
 set final_eco_dont_use       {sg13g2_buf_1}
+
+# Hold buffers that still sit on a path short of the setup margin are
+# stepped down this ladder, as far as their hold slack allows: on run
+# closure_alloc2, hold25936 (sg13g2_dlygate4sd3_1, 0.65 ns at the slow
+# corner) on fine_bank[7]'s B_DIN[13] left setup at -0.308 ns on the
+# flow's own timing while its hold slack read 0.73 ns at the fast corner
+set final_eco_hold_ladder    {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+
+# Clock nets are left alone by repair_design. A clock buffer whose net
+# reads a load slew over this figure at any corner (ns: the library's
+# 1 ns limit less eco_slew_margin) takes the next larger cell of
+# clock_buffers: on run closure_alloc2 the SRAM branch's split buffer
+# clk_split_325658 (sg13g2_buf_8) drove 7 leaves over 1,650 um and its
+# farthest leaf, clk_macro_leaf_12 at the gate map's SRAM, read 1.027 ns
+set final_eco_clock_slew     0.9

@@ -178,13 +178,65 @@ proc design_is_routed {args} {
   return 0
 }
 
+# Clock nets: repair_design leaves them alone, so a clock buffer whose
+# routed net reads a load slew over final_eco_clock_slew at any corner
+# takes the next larger cell of clock_buffers, in place. The clock trees
+# keep their structure; only the resized buffer's two nets are routed again.
+proc upsize_clock_drivers {} {
+  set resized 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set index  [lsearch -exact $::clock_buffers $master]
+    if {$index < 0 || $index == [llength $::clock_buffers] - 1} {
+      continue
+    }
+    set worst 0.0
+    set worst_pin ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set slew [get_property [sta_pin $iterm] slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name [sta_pin $iterm]]
+      }
+    }
+    if {$worst > $::final_eco_clock_slew} {
+      set larger [lindex $::clock_buffers [expr {$index + 1}]]
+      replace_cell [get_cells [string map {[ \\[ ] \\]} [plain_name $inst]]] $larger
+      set after [get_property [get_pins $worst_pin] slew_max]
+      puts [format "eco final: clock buffer %s %s -> %s, %s slew %.3f -> %.3f ns" \
+        [plain_name $inst] $master $larger $worst_pin $worst $after]
+      incr resized
+    }
+  }
+  puts "eco final: $resized clock buffers upsized for their load slews"
+}
+upsize_clock_drivers
+
+# Pin swaps are left out: a swapped net loses its extraction and is
+# estimated from its Steiner tree, and on run closure_alloc2 seven swaps
+# took this round's worst setup from -0.134 to +0.054 ns on those
+# estimates while the extraction of its route read -0.308 ns on the same
+# SRAM write data (fine_bank[7]'s B_DIN); sizing gains what it shows.
+#
 # Slews, then setup, then hold, twice: the second pass repairs what the
 # hold buffers cost in slews and setup and ends on hold, so that no setup
 # move is left to undo a hold buffer's margin
 for {set pass 1} {$pass <= 2} {incr pass} {
   repair_design -slew_margin $eco_slew_margin
   estimate_changed_nets
-  repair_timing -setup -setup_margin $final_eco_setup_margin -repair_tns 100 -skip_buffer_removal
+  repair_timing -setup -setup_margin $final_eco_setup_margin -repair_tns 100 -skip_buffer_removal \
+    -skip_pin_swap
   estimate_changed_nets
   repair_timing -hold -hold_margin $hold_margin
   place_hold_buffers
@@ -193,6 +245,62 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   report_worst_slack -max
   report_worst_slack -min
 }
+
+# Hold buffers on paths still short of the setup margin: rounds 1 and 2
+# put them in on estimates, and on the extraction some have hold slack to
+# spare. Each such buffer, worst setup first, steps down
+# final_eco_hold_ladder while its hold slack (all corners, every path
+# through it) stays at hold_margin, and stops at the first cell that meets
+# the setup margin. A buffer that no step can keep at hold_margin is left.
+proc recover_hold_buffers {} {
+  set candidates {}
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact [lrange $::final_eco_hold_ladder 0 end-1] $master] < 0} {
+      continue
+    }
+    set output [get_pins [string map {[ \\[ ] \\]} [plain_name $inst]]/X]
+    set setup [get_property $output slack_max]
+    if {$setup < $::final_eco_setup_margin} {
+      lappend candidates [list [plain_name $inst] $setup]
+    }
+  }
+  set stepped 0
+  foreach candidate [lsort -real -index 1 $candidates] {
+    set name   [lindex $candidate 0]
+    set cell   [get_cells [string map {[ \\[ ] \\]} $name]]
+    set output [get_pins [string map {[ \\[ ] \\]} $name]/X]
+    set master [get_name [get_property $cell liberty_cell]]
+    set setup  [get_property $output slack_max]
+    if {$setup >= $::final_eco_setup_margin} {
+      continue
+    }
+    set hold   [get_property $output slack_min]
+    set best   ""
+    foreach step [lrange $::final_eco_hold_ladder [expr {[lsearch -exact $::final_eco_hold_ladder $master] + 1}] end] {
+      replace_cell $cell $step
+      if {[get_property $output slack_min] < $::hold_margin} {
+        break
+      }
+      set best $step
+      if {[get_property $output slack_max] >= $::final_eco_setup_margin} {
+        break
+      }
+    }
+    if {$best eq ""} {
+      replace_cell $cell $master
+      puts [format "eco final: hold buffer %s (%s) left: setup %.3f, hold %.3f ns" $name $master $setup $hold]
+      continue
+    }
+    replace_cell $cell $best
+    puts [format "eco final: hold buffer %s %s -> %s, setup %.3f -> %.3f, hold %.3f -> %.3f ns" \
+      $name $master $best $setup [get_property $output slack_max] $hold [get_property $output slack_min]]
+    incr stepped
+  }
+  puts "eco final: [llength $candidates] hold buffers short of the setup margin, $stepped stepped down"
+}
+recover_hold_buffers
+estimate_changed_nets
 
 rename design_is_routed {}
 rename routed_design_check design_is_routed
