@@ -178,11 +178,17 @@ proc design_is_routed {args} {
   return 0
 }
 
-# Clock nets: repair_design leaves them alone, so a clock buffer whose
-# routed net reads a load slew over final_eco_clock_slew at any corner
-# takes the next larger cell of clock_buffers, in place. The clock trees
-# keep their structure; only the resized buffer's two nets are routed again.
-proc upsize_clock_drivers {} {
+# Clock nets: repair_design leaves them alone. A clock buffer whose routed
+# net reads a load slew over final_eco_clock_slew at any corner gets a
+# second buffer of its own cell beside it, on the same input net, and the
+# loads over the figure move to that buffer's new net, so that each of the
+# two drives part of the wire. The loads keep their cell and place, and a
+# faster driver for all of them (the larger cell) is not taken: on run
+# closure_ae it brought the SRAM branch's nearest SRAM from 2.025 to
+# 1.820 ns and clk_core's skew over its target. Where every load is over
+# the figure, the buffer takes the next larger cell of clock_buffers.
+proc repair_clock_slews {} {
+  set split   0
   set resized 0
   foreach net [$::block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -195,60 +201,65 @@ proc upsize_clock_drivers {} {
     set inst   [$driver getInst]
     set master [[$inst getMaster] getName]
     set index  [lsearch -exact $::clock_buffers $master]
-    if {$index < 0 || $index == [llength $::clock_buffers] - 1} {
+    if {$index < 0} {
       continue
     }
-    set worst 0.0
-    set worst_pin ""
+    set loads {}
+    set over  {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
+      lappend loads $iterm
       set slew [get_property [sta_pin $iterm] slew_max]
-      if {$slew > $worst} {
-        set worst $slew
-        set worst_pin [get_full_name [sta_pin $iterm]]
+      if {$slew > $::final_eco_clock_slew} {
+        lappend over [list $iterm $slew]
       }
     }
-    if {$worst > $::final_eco_clock_slew} {
+    if {[llength $over] == 0} {
+      continue
+    }
+    set names [lmap load $over {format "%s %.3f" [get_full_name [sta_pin [lindex $load 0]]] [lindex $load 1]}]
+    if {[llength $over] < [llength $loads]} {
+      set count    [incr ::clock_far_count]
+      set clone    [odb::dbInst_create $::block [$inst getMaster] clk_far_$count]
+      set far_net  [odb::dbNet_create $::block clk_far_${count}_net]
+      $far_net setSigType CLOCK
+      [$clone findITerm A] connect [[$inst findITerm A] getNet]
+      [$clone findITerm X] connect $far_net
+      foreach load $over {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $far_net
+      }
+      $clone setLocation {*}[$inst getLocation]
+      $clone setPlacementStatus PLACED
+      puts "eco final: clock net [plain_name $net]: [llength $over] of [llength $loads] loads over the slew figure moved to clk_far_$count ($master): $names"
+      incr split
+    } elseif {$index < [llength $::clock_buffers] - 1} {
       set larger [lindex $::clock_buffers [expr {$index + 1}]]
       replace_cell [get_cells [string map {[ \\[ ] \\]} [plain_name $inst]]] $larger
-      set after [get_property [get_pins $worst_pin] slew_max]
-      puts [format "eco final: clock buffer %s %s -> %s, %s slew %.3f -> %.3f ns" \
-        [plain_name $inst] $master $larger $worst_pin $worst $after]
+      puts "eco final: clock buffer [plain_name $inst] $master -> $larger, every load over the slew figure: $names"
       incr resized
+    } else {
+      puts "eco final: clock net [plain_name $net] left: every load over the slew figure and no larger cell: $names"
     }
   }
-  puts "eco final: $resized clock buffers upsized for their load slews"
+  puts "eco final: $split clock nets split, $resized clock buffers upsized for their load slews"
 }
-upsize_clock_drivers
+set clock_far_count 0
+repair_clock_slews
+# The estimator is set up by the resizer's first command, so the first
+# slew repair runs before any changed net is estimated
+repair_design -slew_margin $eco_slew_margin
+estimate_changed_nets
 
-# Pin swaps are left out: a swapped net loses its extraction and is
-# estimated from its Steiner tree, and on run closure_alloc2 seven swaps
-# took this round's worst setup from -0.134 to +0.054 ns on those
-# estimates while the extraction of its route read -0.308 ns on the same
-# SRAM write data (fine_bank[7]'s B_DIN); sizing gains what it shows.
-#
-# Slews, then setup, then hold, twice: the second pass repairs what the
-# hold buffers cost in slews and setup and ends on hold, so that no setup
-# move is left to undo a hold buffer's margin
-for {set pass 1} {$pass <= 2} {incr pass} {
-  repair_design -slew_margin $eco_slew_margin
-  estimate_changed_nets
-  repair_timing -setup -setup_margin $final_eco_setup_margin -repair_tns 100 -skip_buffer_removal \
-    -skip_pin_swap
-  estimate_changed_nets
-  repair_timing -hold -hold_margin $hold_margin
-  place_hold_buffers
-  estimate_changed_nets
-  puts "eco final: pass $pass done"
-  report_worst_slack -max
-  report_worst_slack -min
-}
-
-# Hold buffers on paths still short of the setup margin: rounds 1 and 2
-# put them in on estimates, and on the extraction some have hold slack to
-# spare. Each such buffer, worst setup first, steps down
+# Hold buffers on paths short of the setup margin: rounds 1 and 2 put
+# them in on estimates, and on the extraction some have hold slack to
+# spare. The step runs on the extraction, before the repairs, and again
+# after them on what they changed (on run closure_ae, where it ran only
+# after them, the repairs' estimates read every such path met and it found
+# none). Each such buffer, worst setup first, steps down
 # final_eco_hold_ladder while its hold slack (all corners, every path
 # through it) stays at hold_margin, and stops at the first cell that meets
 # the setup margin. A buffer that no step can keep at hold_margin is left.
@@ -299,6 +310,32 @@ proc recover_hold_buffers {} {
   }
   puts "eco final: [llength $candidates] hold buffers short of the setup margin, $stepped stepped down"
 }
+recover_hold_buffers
+estimate_changed_nets
+
+# Pin swaps are left out: a swapped net loses its extraction and is
+# estimated from its Steiner tree, and on run closure_alloc2 seven swaps
+# took this round's worst setup from -0.134 to +0.054 ns on those
+# estimates while the extraction of its route read -0.308 ns on the same
+# SRAM write data (fine_bank[7]'s B_DIN); sizing gains what it shows.
+#
+# Slews, then setup, then hold, twice: the second pass repairs what the
+# hold buffers cost in slews and setup and ends on hold, so that no setup
+# move is left to undo a hold buffer's margin
+for {set pass 1} {$pass <= 2} {incr pass} {
+  repair_design -slew_margin $eco_slew_margin
+  estimate_changed_nets
+  repair_timing -setup -setup_margin $final_eco_setup_margin -repair_tns 100 -skip_buffer_removal \
+    -skip_pin_swap
+  estimate_changed_nets
+  repair_timing -hold -hold_margin $hold_margin
+  place_hold_buffers
+  estimate_changed_nets
+  puts "eco final: pass $pass done"
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 recover_hold_buffers
 estimate_changed_nets
 
