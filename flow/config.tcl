@@ -438,8 +438,8 @@ set final_eco_hold_ladder    {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_d
 
 # Clock nets are left alone by repair_design. A clock buffer whose net
 # reads a load slew over this figure at any corner (ns: the library's
-# 1 ns limit less eco_slew_margin) gets a second buffer of its cell for
-# the loads over it (see eco_final.tcl): on run closure_alloc2 the SRAM
+# 1 ns limit less eco_slew_margin) gets a second, larger buffer for the
+# loads over it (see eco_final.tcl): on run closure_alloc2 the SRAM
 # branch's split buffer clk_split_325658 (sg13g2_buf_8) drove 7 leaves
 # over 1,650 um, and its three northern leaves read 0.964 to 1.027 ns
 set final_eco_clock_slew     0.9

@@ -180,13 +180,15 @@ proc design_is_routed {args} {
 
 # Clock nets: repair_design leaves them alone. A clock buffer whose routed
 # net reads a load slew over final_eco_clock_slew at any corner gets a
-# second buffer of its own cell beside it, on the same input net, and the
-# loads over the figure move to that buffer's new net, so that each of the
-# two drives part of the wire. The loads keep their cell and place, and a
-# faster driver for all of them (the larger cell) is not taken: on run
-# closure_ae it brought the SRAM branch's nearest SRAM from 2.025 to
-# 1.820 ns and clk_core's skew over its target. Where every load is over
-# the figure, the buffer takes the next larger cell of clock_buffers.
+# second buffer beside it, on the same input net, and the loads over the
+# figure move to that buffer's new net; the second buffer is the next
+# larger cell of clock_buffers. The near loads keep their driver, so they
+# come no earlier than the lighter net makes them: a larger driver for all
+# loads (run closure_ae) brought the SRAM branch's nearest SRAM from 2.025
+# to 1.820 ns and clk_core's skew over its target, and a second buffer of
+# the same sg13g2_buf_8 (run closure_ae2) left the gate map SRAM's leaf at
+# 1.072 ns on its route. Where every load is over the figure, the buffer
+# itself takes the next larger cell.
 proc repair_clock_slews {} {
   set split   0
   set resized 0
@@ -222,7 +224,8 @@ proc repair_clock_slews {} {
     set names [lmap load $over {format "%s %.3f" [get_full_name [sta_pin [lindex $load 0]]] [lindex $load 1]}]
     if {[llength $over] < [llength $loads]} {
       set count    [incr ::clock_far_count]
-      set clone    [odb::dbInst_create $::block [$inst getMaster] clk_far_$count]
+      set cell     [lindex $::clock_buffers [expr {min($index + 1, [llength $::clock_buffers] - 1)}]]
+      set clone    [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] clk_far_$count]
       set far_net  [odb::dbNet_create $::block clk_far_${count}_net]
       $far_net setSigType CLOCK
       [$clone findITerm A] connect [[$inst findITerm A] getNet]
@@ -234,7 +237,7 @@ proc repair_clock_slews {} {
       }
       $clone setLocation {*}[$inst getLocation]
       $clone setPlacementStatus PLACED
-      puts "eco final: clock net [plain_name $net]: [llength $over] of [llength $loads] loads over the slew figure moved to clk_far_$count ($master): $names"
+      puts "eco final: clock net [plain_name $net]: [llength $over] of [llength $loads] loads over the slew figure moved to clk_far_$count ($cell, beside $master): $names"
       incr split
     } elseif {$index < [llength $::clock_buffers] - 1} {
       set larger [lindex $::clock_buffers [expr {$index + 1}]]
