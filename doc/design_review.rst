@@ -158,6 +158,14 @@ No.  Failing case                                Severity  Fix                  
      off read -0.018 and -0.004 ns, and two                (flow/eco_final.tcl).
      of its sg13g2_buf_1 repeaters put 12
      pins over 1.0 ns of slew.
+25   The gate allocator's registers behind the   serious   After the tree builder the allocator's    closure_ae3 (clk_core
+     peak picker's clock gate were the latest              leaves west of the gate get a buffered    skew 1.445 ns, make
+     clk_core pins (3.855 ns, skew 1.896 ns on             path of their own from the gate, grouped  signoff exits 0;
+     run closure_z): the tree builder ran that             by x (flow/cts.tcl). The final ECO round  SIGNOFF PASS in
+     gate's tree along the gate map's channel,             splits a clock net's loads over 0.9 ns    signoff_ae3),
+     and two of its nets left the channel north            of slew onto a larger second buffer and   runs/closure_ae.rst
+     of the core edge and came back (2.0 mm for            steps hold buffers down where their hold
+     about 370 um).                                        slack allows.
 ===  ==========================================  ========  ========================================  ======================
 
 ===================

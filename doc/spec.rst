@@ -476,7 +476,16 @@ balancing of clk_core by moving register groups to other taps and cloning clock 
 and closure_s and taken out, since it lowered no latest pin and its cloned gates broke the slew limit of the enable
 nets. The APB reset synchronizer is placed at the APB slave's centre after global placement, so that its two
 registers sit on clk_apb's tree beside the registers that they reset (near the reset pad, 600 um away, they came
-0.55 ns after them on run closure_t). A leaf net that the router takes far around the macros gets a buffer among its pins on the
+0.55 ns after them on run closure_t). The gate allocator's registers sit behind the peak picker's clock gate, across
+the gate map's channel from the gate; the tree builder's branch to them left the channel north of the core edge and
+came back, and they were the latest clk_core pins (3.855 ns, skew 1.896 ns on run closure_z). After the tree builder,
+the allocator's leaves west of the gate are cut from the picker's tree and fed from the gate through a path of buffers
+of the root's size, one every 600 um at most, with the leaves grouped by x (at most eight, at most 200 um wide) under
+a buffer each (latest pin 3.351 ns, skew 1.445 ns on run closure_ae3). The last round of the routed ECO gives a clock
+net whose loads read over 0.9 ns of slew at any corner a second buffer beside its driver, the next larger clock
+buffer, for those loads: the SRAM branch's western split net drives seven leaf buffers over 1,650 um, and its farthest
+leaf read 1.026 ns (run closure_alloc2). A larger driver for the whole net would bring that net's nearest SRAM 0.2 ns
+earlier and clk_core's skew over its target (1.530 ns on run closure_ae). A leaf net that the router takes far around the macros gets a buffer among its pins on the
 routed layout once its clock pins see more than 0.16 ns at the slow corner (150 ps at typical times 1.19, the ratio of
 the two corners on the worst pin of run closure_rtl_k). The targets below hold at the slow corner on the final layout,
 over every register and SRAM clock pin of the clock, and the clock pin slew stays at or under 150 ps at the typical

@@ -63,3 +63,8 @@ closure_alloc,2026-12-26,1b66be1,detailed route (make signoff in a clone of bran
 closure_z_final,2026-12-26,5b3c599,final (run x's build from ECO round 2; final ECO round on round 2's extraction: 31 hold buffers and 2 repeaters resized; figures of signoff_z: SIGNOFF PASS; clk_core skew 1.896 ns),0.131,0,0.093,0,-,957279
 release_z,2026-12-26,5b3c599,release (signoff run --release on closure_z's build: SIGNOFF PASS; 30 passed; release 1.0),0.131,0,0.093,0,-,957279
 alloc_route,2026-12-26,f5f124e,detailed route (clock tree to detailed route of branch cts-alloc-path's second commit on run x's stitched database: allocator's leaves west of the gate grouped by x; allocator's latest clock pin 3.335 ns extracted; 1.569 ns from earliest to latest counted pin against 2.096 ns on run x's route),-,-,-,-,-,-
+closure_alloc2,2026-12-26,77fda0a,sign-off (branch cts-alloc-path from run alloc_route's detailed route; stopped in sign-off before drc and lvs; setup -0.032 ns on fine_bank[7] B_DIN[13] behind a surplus hold buffer; clk_macro_leaf_12/A 1.022 ns of slew; clk_core skew 1.368 ns by hand),-0.032,-0.032,-,0,-,-
+closure_ae,2026-12-26,d382fa4,final (closure_alloc2's build from ECO round 2; final round without pin swaps and with the SRAM split buffer upsized; figures of signoff_ae: SIGNOFF PASS; clk_core skew 1.530 ns: own clock report fails),0.212,0,0.093,0,-,957060
+closure_ae2,2026-12-26,ae03c8d,final (as closure_ae with a second sg13g2_buf_8 for the far leaves and hold buffers stepped down on the extraction; flow's own setup +0.043 ns; clk_core skew 1.453 ns by hand; clk_macro_leaf_12/A 1.072 ns of slew; stopped before sign-off),0.043,0,-,0,-,-
+closure_ae3_final,2026-12-27,058b344,final (as closure_ae2 with the far leaves' buffer a sg13g2_buf_16; figures of signoff_ae3: SIGNOFF PASS; every own script of make signoff passes: clk_core skew 1.445 ns),0.209,0,0.057,0,-,957027
+release_ae3,2026-12-27,058b344,release (signoff run --release on closure_ae3's build: SIGNOFF PASS; 30 passed; release 1.1),0.209,0,0.057,0,-,957027

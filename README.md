@@ -8,45 +8,45 @@ histogram with the transmitted code, picks and interpolates the peaks, sends dep
 
 ![Routed chip](runs/final_chip.png)
 
-The picture is the final database of run closure_z, built with `make signoff` in a clean clone of commit 5b3c599
-(branch rc-z): the flow of main at e9ea312 (a final ECO round on the extraction of round 2's route) with an empty
-pending file, started from a copy of run closure_x's build folder whose stamps matched up to ECO round 2 (see
-runs/closure_z.rst). Main carries the same flow and the same empty pending file from this record on.
+The picture is the final database of run closure_ae3, built with `make signoff` in a clean clone of commit 058b344
+(main; the gate allocator's own clock path and the final ECO round's clock slew and hold buffer steps), started from a
+copy of run closure_alloc2's build folder, whose stamps matched up to ECO round 2; closure_alloc2 had built that
+commit's clock tree to ECO round 2 from run x's stitched database (see runs/closure_ae.rst and runs/closure_z.rst).
 
 ## Targets and results
 
-The chip is **signed off**: signoff_z, the full sign-off run of closure_z's final database and GDS (recorded in
-runs/signoff.csv), ends SIGNOFF PASS with every check passed, and release_z, `signoff run --release` on the same
-build, ends SIGNOFF PASS (30 passed, the record check among them). This is **release 1.0**: commit 5b3c599 (branch
-rc-z). `make signoff` ran all its own scripts on the same build; they pass except the clock report, which misses the
-specification's clk_core skew (1.896 ns against 1.5 ns, flow/clock_report.tcl), so `make signoff` exits 2 after the
-last check. The table gives each target with its measured figure and the run that made it; run closure_x (signoff_x,
-runs/closure_x.rst) is the one before.
+The chip is **signed off**: signoff_ae3, the full sign-off run of closure_ae3's final database and GDS (recorded in
+runs/signoff.csv), ends SIGNOFF PASS with every check passed, and `make signoff` ran all the project's own scripts on
+the same build and **exits 0**: the clock report meets every clock target of the specification, clk_core's skew included
+(1.445 ns against 1.5 ns). release_ae3, `signoff run --release` on the same build and checkout, ends SIGNOFF PASS (30
+passed, the record check among them): this is **release 1.1**, commit 058b344 (tag release-1.1). The table gives each
+target with its measured figure and the run that made it; run closure_z (release 1.0, 5b3c599, runs/closure_z.rst) is
+the one before.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, func and mbist | WNS >= 0 | +0.131 ns (fine_bank[7] modify_addr[2] to its SRAM's B_DIN[13]); shift +5.021 ns; run x -0.004 ns | signoff_z |
-| Hold, every mode and corner | >= 0 | +0.093 ns at fast in every mode (sns_data[17] to u_sensor_link data_q[17]); +0.302 ns at slow; run x -0.018 ns | signoff_z |
-| Recovery and removal | >= 0 | met (removal +0.249 ns at fast) | signoff_z |
-| Clock pin slew, typical corner; port-register skew | <= 150 ps; sign-off's bars | met: every item of the clocks check passes (131 ps worst at typical) | signoff_z |
-| Clock insertion and skew, slow corner (specification's targets) | clk_core 5.0 and 1.5 ns, clk_apb 4.0 and 0.6 ns | clk_core 3.86 ns and **1.896 ns** (the gate allocator's registers behind the peak picker's clock gate, 3.855 ns, against an SRAM pin's 1.960 ns; without the allocator's branch the latest pin is a bank register at 3.259 ns, run x); clk_apb 1.48 ns and 0.005 ns, met; clk_res and clk_sns met | closure_z (flow/clock_report.tcl) |
-| Flyback readout | <= 30,000 cycles | 28,812 cycles | signoff_z bench |
-| Lost events at full link rate | 0 | 0 | signoff_z bench |
-| Static IR drop per rail at the virus power | <= 1.6% | VDD 0.224% (2.69 mV), VSS 0.201% (2.41 mV) at virus_events (78.12 mW), after the TopMetal2 ECO; 0.280% and 0.251% at 1.25 times the virus power against 2%; on run p's database the ECO took VDD from 0.296% to 0.214% | signoff_z, runs/ir_hotspot.rst |
-| Slew, capacitance, fanout | none over the limits | none in any mode or corner (run x: 12 slew pins at slow behind two sg13g2_buf_1 repeaters) | signoff_z |
-| Antenna | none | met | signoff_z |
-| Hold buffers | < 10% of cell area | 3.06% | closure_z final (flow/hold_share.py) |
-| Core utilization | 53% at the floorplan | 53.0% floorplan, 56.8% placed, 59.2% final | closure_z (flow/utilization.py) |
+| Setup, slow corner, func and mbist | WNS >= 0 | +0.209 ns (u_apb_slave reg_addr[2] to u_reg_file reg_rdata[4]); shift +1.830 ns; run z +0.131 ns | signoff_ae3 |
+| Hold, every mode and corner | >= 0 | +0.057 ns at fast in every mode (u_gate_map test_data[1] to the gate map SRAM); +0.312 ns at slow; run z +0.093 ns | signoff_ae3 |
+| Recovery and removal | >= 0 | met (removal +0.172 ns at fast) | signoff_ae3 |
+| Clock pin slew, typical corner; port-register skew | <= 150 ps; sign-off's bars | met: every item of the clocks check passes (114.8 ps worst at typical) | signoff_ae3 |
+| Clock insertion and skew, slow corner (specification's targets) | clk_core 5.0 and 1.5 ns, clk_res 7.0 and 0.3 ns, clk_sns 2.0 and 0.3 ns, clk_apb 4.0 and 0.6 ns | met: clk_core 3.35 ns and 1.445 ns (earliest pin fine_bank[4]'s SRAM at 1.907 ns; run z 1.896 ns); clk_res 4.79 and 0.168 ns; clk_sns 1.00 and 0.020 ns; clk_apb 1.48 and 0.006 ns | closure_ae3 (flow/clock_report.tcl) |
+| Flyback readout | <= 30,000 cycles | 28,812 cycles | signoff_ae3 bench |
+| Lost events at full link rate | 0 | 0 | signoff_ae3 bench |
+| Static IR drop per rail at the virus power | <= 1.6% | VDD 0.223% (2.67 mV), VSS 0.209% (2.51 mV) at virus_events (78.11 mW), after the TopMetal2 ECO; 0.279% and 0.261% at 1.25 times the virus power against 2%; on run p's database the ECO took VDD from 0.296% to 0.214% | signoff_ae3, runs/ir_hotspot.rst |
+| Slew, capacitance, fanout | none over the limits | none in any mode or corner (run closure_alloc2: the SRAM branch leaf clk_macro_leaf_12/A at 1.022 ns) | signoff_ae3 |
+| Antenna | none | met | signoff_ae3 |
+| Hold buffers | < 10% of cell area | 3.04% (1,799 buffers) | closure_ae3 final (flow/hold_share.py) |
+| Core utilization | 53% at the floorplan | 53.0% floorplan, 56.8% placed, 59.2% final | closure_ae3 (flow/utilization.py) |
 | Instances | about 31,000 | 38,601 at synthesis (38,496 standard cells without buffers and ties, 13 macros, 92 pads) | closure_rtl_k |
-| Die | at most 8,211,300 um2 | 3,020 x 2,700 um = 8,154,000 um2 | signoff_z |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20, 3 more proved equivalent (survivors 29, 96, 102, 107, 108 in tests/cases/README.rst) | signoff_z |
-| Coverage | 90% lines and branches | 99.2% lines (1,309 of 1,320), 98.4% branches (569 of 578) | signoff_z |
-| Router markers, shorts | none | 0 shorts, 0 rule violations, 0 of 51,952 signal nets open in sign-off's routing check | signoff_z |
-| Signal nets without wires | none | 0 of 51,880 (flow/route_opens.py) | closure_z |
-| Global route overflow | 0 | 0 gcells | closure_x (the same global route) |
-| DRC | clean | clean, density included (the kit's extra rules not run, as sign-off decides at this size) | signoff_z |
-| RTL against the final netlist, equivalence, LVS | pass, pass, clean | pass, pass, clean (194,827 instances, 52,340 nets, 72 ports compared) | signoff_z |
-| Scan shift, memory BIST on the final netlist | pass | SCAN PASS (1,033 shift cycles), BIST PASS (all 13 macros), FOURSTATE PASS | closure_z |
+| Die | at most 8,211,300 um2 | 3,020 x 2,700 um = 8,154,000 um2 | signoff_ae3 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20, 3 more proved equivalent (survivors 29, 96, 102, 107, 108 in tests/cases/README.rst) | signoff_ae3 |
+| Coverage | 90% lines and branches | 99.2% lines (1,309 of 1,320), 98.4% branches (569 of 578) | signoff_ae3 |
+| Router markers, shorts | none | 0 shorts, 0 rule violations, 0 of 51,924 signal nets open in sign-off's routing check | signoff_ae3 |
+| Signal nets without wires | none | 0 of 51,852 (flow/route_opens.py) | closure_ae3 |
+| Global route overflow | 0 | 0 gcells | alloc_route (the global route under closure_alloc2 and closure_ae3) |
+| DRC | clean | clean, density included (the kit's extra rules not run, as sign-off decides at this size) | signoff_ae3 |
+| RTL against the final netlist, equivalence, LVS | pass, pass, clean | pass, pass, clean (194,815 instances, 52,312 nets, 72 ports compared) | signoff_ae3 |
+| Scan shift, memory BIST on the final netlist | pass | SCAN PASS (1,033 shift cycles), BIST PASS (all 13 macros), FOURSTATE PASS | closure_ae3 |
 
 Core rectangle (fixed at the RTL freeze): 2,346.72 um x 2,026.08 um, lower left at (336.48, 336.42) um. Die:
 3,020 um x 2,700 um.
@@ -115,23 +115,22 @@ Run closure_x (signoff_x) adds, both passing in sign-off: the antenna check (a b
 the ECO route's antenna round leaves over the ratio) and no clock pin over its slew limit (a buffer beside the
 clk_core pad drives the pad's loads). Run closure_z (signoff_z) adds the last two: slack (setup +0.131 ns, hold
 +0.093 ns at fast) and electrical (no pin over a limit), from a final ECO round on the extraction of round 2's
-route (flow/eco_final.tcl), and signs the chip off; its release run passes (release 1.0).
+route (flow/eco_final.tcl), and signs the chip off; its release run passes (release 1.0). Run closure_ae3 (signoff_ae3)
+adds the last own target, clk_core's skew (1.445 ns against 1.5 ns): the gate allocator's leaves behind the peak
+picker's clock gate get a buffered path of their own from the gate after the tree builder (flow/cts.tcl), and the
+final ECO round gives a clock net's loads over 0.9 ns of slew a larger second buffer and steps hold buffers down
+where their hold slack allows (flow/eco_final.tcl); `make signoff` exits 0.
 
-Open (signoff/pending has no row; runs/closure_z.rst):
+Open (signoff/pending has no row; runs/closure_ae.rst):
 
-- clk_core's skew is 1.896 ns against the specification's 1.5 ns on run z (1.898 ns on x, 1.439 ns on t), so the
-  clock report fails in `make signoff`: the latest pins are the gate allocator's registers behind the peak picker's
-  clock gate (3.855 ns); without them the latest pin is a bank register at 3.259 ns, 1.30 ns after the earliest SRAM
-  pin. Cause: that gated tree runs along the gate map's channel, and two of its nets take about 2.0 mm of route for
-  about 370 um, out of the channel north of the core edge and back, as the channel's horizontal tracks under the
-  gate map are taken. Tried: moving clock gates at placement (no effect), a clone of the gate for the allocator
-  (the picker's registers came later), an incremental global route of the two nets (same guides), and a buffered
-  path of the allocator's own from the gate after the tree builder (branch cts-alloc-path). Its global route clears
-  the detours; its first version put one leaf 620 um from its fanout buffer (4.024 ns after the detailed route); the
-  second (f5f124e) groups the leaves by x, and its detailed route reads the allocator's latest pin at 3.335 ns and
-  1.569 ns from the earliest to the latest pin, against 3.830 and 2.096 ns on run x's detailed route (run
-  alloc_route, runs/closure_z.rst). It is not merged: it needs the ECO, sign-off and own scripts of a full run
-  (closure_alloc2, started, not recorded).
+- The signed-off build of closure_ae3 started from closure_alloc2's build folder at ECO round 2, whose stamps matched
+  the commit's content; `make signoff` of this commit from an empty build folder has not been run in one go (run
+  closure_t was the last from an empty folder). The stages up to ECO round 2 ran in runs closure_x (synthesis to
+  stitching), alloc_route (clock tree to detailed route) and closure_alloc2 (ECO rounds 1 and 2).
+- The gate map SRAM's clock leaf (clk_macro_leaf_12) reads 0.956 ns of input slew at the slow corner on the flow's
+  extraction against the 1.0 ns limit, behind the final round's second buffer: the SRAM branch's split nets are
+  built from placement estimates, and the western one carried 0.66 pF of routed wire on run closure_alloc2. Hold at
+  fast is +0.057 ns, on that SRAM's test data input.
 - Clock routes cannot cross a macro column vertically (Metal2 and Metal4 are blocked over the macros, and clocks
   route on Metal3 to Metal5): four leaves of the register tree take about 2 mm round the west strip for about
   500 um. Not changed.
