@@ -118,12 +118,14 @@ No.  Failing case                                Severity  Fix                  
      every 200 um.                                         closure_eco_q, whose leaves in the        routes of
                                                            channels went over the SRAMs (skew 2.29   closure_eco_q's tree
                                                            ns). The ECO sets the SRAM lead in every  (see the
-                                                           round. The buffered trunk along the       specification's clock
-                                                           channels is not built.                    distribution);
-                                                                                                     closure_s (skew 1.64
-                                                                                                     ns), closure_t (skew
-                                                                                                     1.44 ns,
-                                                                                                     runs/closure_t.rst)
+                                                           round. A buffered trunk down the column   specification's clock
+                                                           gap and along the channels, with taps     distribution);
+                                                           per region (branch clock-trunk), met      closure_s (skew 1.64
+                                                           every clock target on its routed chip     ns), closure_t (skew
+                                                           (skew 1.22 ns) but is not merged: not     1.44 ns,
+                                                           signed off here.                          runs/closure_t.rst);
+                                                                                                     clock_trunk_a
+                                                                                                     (runs/clock_trunk.rst)
 20   Neither placer honours a region whose       serious   Partly open. The ECO's long-net buffer    place_pins_a (no SRAM
      cells are not in a group, so the bank and             of a net to one SRAM pin stands in front  input driver over 150
      register file regions of rows 14 and 15               of the pin. As groups the regions         um away, 395 before),
