@@ -8,45 +8,46 @@ histogram with the transmitted code, picks and interpolates the peaks, sends dep
 
 ![Routed chip](runs/final_chip.png)
 
-The picture is the final database of run closure_ae3, built with `make signoff` in a clean clone of commit 058b344
-(main; the gate allocator's own clock path and the final ECO round's clock slew and hold buffer steps), started from a
-copy of run closure_alloc2's build folder, whose stamps matched up to ECO round 2; closure_alloc2 had built that
-commit's clock tree to ECO round 2 from run x's stitched database (see runs/closure_ae.rst and runs/closure_z.rst).
+The picture is the final database of run closure_empty: `make signoff` from an empty build folder in a clean clone of
+commit 6a517b8 (main), which rebuilt the chip from synthesis to GDS, ran sign-off and every own script in one go. Its
+databases are byte for byte those of run closure_ae3 (commit 058b344, release 1.1; the commits between change records
+only), from the clock tree to the final database, so the figures below hold for both (see runs/closure_empty.rst).
 
 ## Targets and results
 
-The chip is **signed off**: signoff_ae3, the full sign-off run of closure_ae3's final database and GDS (recorded in
-runs/signoff.csv), ends SIGNOFF PASS with every check passed, and `make signoff` ran all the project's own scripts on
-the same build and **exits 0**: the clock report meets every clock target of the specification, clk_core's skew included
-(1.445 ns against 1.5 ns). release_ae3, `signoff run --release` on the same build and checkout, ends SIGNOFF PASS (30
-passed, the record check among them): this is **release 1.1**, commit 058b344 (tag release-1.1). The table gives each
-target with its measured figure and the run that made it; run closure_z (release 1.0, 5b3c599, runs/closure_z.rst) is
-the one before.
+The chip is **signed off**: signoff_empty, the full sign-off run of run closure_empty (`make signoff` in a clean clone
+of 6a517b8 with an empty build folder; recorded in runs/signoff.csv, which it rewrote unchanged), ends SIGNOFF PASS with
+every check passed, and `make signoff` ran all the project's own scripts on the same build and **exits 0**: the clock
+report meets every clock target of the specification, clk_core's skew included (1.445 ns against 1.5 ns). signoff_ae3
+(run closure_ae3, 058b344, from a seeded build folder) read the same figures, and its release run release_ae3 ends
+SIGNOFF PASS (30 passed, the record check among them): this is **release 1.1**, commit 058b344 (tag release-1.1). The
+table gives each target with its measured figure and the run that made it; run closure_z (release 1.0, 5b3c599,
+runs/closure_z.rst) is the one before.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, func and mbist | WNS >= 0 | +0.209 ns (u_apb_slave reg_addr[2] to u_reg_file reg_rdata[4]); shift +1.830 ns; run z +0.131 ns | signoff_ae3 |
-| Hold, every mode and corner | >= 0 | +0.057 ns at fast in every mode (u_gate_map test_data[1] to the gate map SRAM); +0.312 ns at slow; run z +0.093 ns | signoff_ae3 |
-| Recovery and removal | >= 0 | met (removal +0.172 ns at fast) | signoff_ae3 |
-| Clock pin slew, typical corner; port-register skew | <= 150 ps; sign-off's bars | met: every item of the clocks check passes (114.8 ps worst at typical) | signoff_ae3 |
-| Clock insertion and skew, slow corner (specification's targets) | clk_core 5.0 and 1.5 ns, clk_res 7.0 and 0.3 ns, clk_sns 2.0 and 0.3 ns, clk_apb 4.0 and 0.6 ns | met: clk_core 3.35 ns and 1.445 ns (earliest pin fine_bank[4]'s SRAM at 1.907 ns; run z 1.896 ns); clk_res 4.79 and 0.168 ns; clk_sns 1.00 and 0.020 ns; clk_apb 1.48 and 0.006 ns | closure_ae3 (flow/clock_report.tcl) |
-| Flyback readout | <= 30,000 cycles | 28,812 cycles | signoff_ae3 bench |
-| Lost events at full link rate | 0 | 0 | signoff_ae3 bench |
-| Static IR drop per rail at the virus power | <= 1.6% | VDD 0.223% (2.67 mV), VSS 0.209% (2.51 mV) at virus_events (78.11 mW), after the TopMetal2 ECO; 0.279% and 0.261% at 1.25 times the virus power against 2%; on run p's database the ECO took VDD from 0.296% to 0.214% | signoff_ae3, runs/ir_hotspot.rst |
-| Slew, capacitance, fanout | none over the limits | none in any mode or corner (run closure_alloc2: the SRAM branch leaf clk_macro_leaf_12/A at 1.022 ns) | signoff_ae3 |
-| Antenna | none | met | signoff_ae3 |
-| Hold buffers | < 10% of cell area | 3.04% (1,799 buffers) | closure_ae3 final (flow/hold_share.py) |
-| Core utilization | 53% at the floorplan | 53.0% floorplan, 56.8% placed, 59.2% final | closure_ae3 (flow/utilization.py) |
+| Setup, slow corner, func and mbist | WNS >= 0 | +0.209 ns (u_apb_slave reg_addr[2] to u_reg_file reg_rdata[4]); shift +1.830 ns; run z +0.131 ns | signoff_empty |
+| Hold, every mode and corner | >= 0 | +0.057 ns at fast in every mode (u_gate_map test_data[1] to the gate map SRAM); +0.312 ns at slow; run z +0.093 ns | signoff_empty |
+| Recovery and removal | >= 0 | met (removal +0.172 ns at fast) | signoff_empty |
+| Clock pin slew, typical corner; port-register skew | <= 150 ps; sign-off's bars | met: every item of the clocks check passes (114.8 ps worst at typical) | signoff_empty |
+| Clock insertion and skew, slow corner (specification's targets) | clk_core 5.0 and 1.5 ns, clk_res 7.0 and 0.3 ns, clk_sns 2.0 and 0.3 ns, clk_apb 4.0 and 0.6 ns | met: clk_core 3.35 ns and 1.445 ns (earliest pin fine_bank[4]'s SRAM at 1.907 ns; run z 1.896 ns); clk_res 4.79 and 0.168 ns; clk_sns 1.00 and 0.020 ns; clk_apb 1.48 and 0.006 ns | closure_empty (flow/clock_report.tcl) |
+| Flyback readout | <= 30,000 cycles | 28,812 cycles | signoff_empty bench |
+| Lost events at full link rate | 0 | 0 | signoff_empty bench |
+| Static IR drop per rail at the virus power | <= 1.6% | VDD 0.223% (2.67 mV), VSS 0.209% (2.51 mV) at virus_events (78.11 mW), after the TopMetal2 ECO; 0.279% and 0.261% at 1.25 times the virus power against 2%; on run p's database the ECO took VDD from 0.296% to 0.214% | signoff_empty, runs/ir_hotspot.rst |
+| Slew, capacitance, fanout | none over the limits | none in any mode or corner (run closure_alloc2: the SRAM branch leaf clk_macro_leaf_12/A at 1.022 ns) | signoff_empty |
+| Antenna | none | met | signoff_empty |
+| Hold buffers | < 10% of cell area | 3.04% (1,799 buffers) | closure_empty final (flow/hold_share.py) |
+| Core utilization | 53% at the floorplan | 53.0% floorplan, 56.8% placed, 59.2% final | closure_empty (flow/utilization.py) |
 | Instances | about 31,000 | 38,601 at synthesis (38,496 standard cells without buffers and ties, 13 macros, 92 pads) | closure_rtl_k |
-| Die | at most 8,211,300 um2 | 3,020 x 2,700 um = 8,154,000 um2 | signoff_ae3 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20, 3 more proved equivalent (survivors 29, 96, 102, 107, 108 in tests/cases/README.rst) | signoff_ae3 |
-| Coverage | 90% lines and branches | 99.2% lines (1,309 of 1,320), 98.4% branches (569 of 578) | signoff_ae3 |
-| Router markers, shorts | none | 0 shorts, 0 rule violations, 0 of 51,924 signal nets open in sign-off's routing check | signoff_ae3 |
-| Signal nets without wires | none | 0 of 51,852 (flow/route_opens.py) | closure_ae3 |
-| Global route overflow | 0 | 0 gcells | alloc_route (the global route under closure_alloc2 and closure_ae3) |
-| DRC | clean | clean, density included (the kit's extra rules not run, as sign-off decides at this size) | signoff_ae3 |
-| RTL against the final netlist, equivalence, LVS | pass, pass, clean | pass, pass, clean (194,815 instances, 52,312 nets, 72 ports compared) | signoff_ae3 |
-| Scan shift, memory BIST on the final netlist | pass | SCAN PASS (1,033 shift cycles), BIST PASS (all 13 macros), FOURSTATE PASS | closure_ae3 |
+| Die | at most 8,211,300 um2 | 3,020 x 2,700 um = 8,154,000 um2 | signoff_empty |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20, 3 more proved equivalent (survivors 29, 96, 102, 107, 108 in tests/cases/README.rst) | signoff_empty |
+| Coverage | 90% lines and branches | 99.2% lines (1,309 of 1,320), 98.4% branches (569 of 578) | signoff_empty |
+| Router markers, shorts | none | 0 shorts, 0 rule violations, 0 of 51,924 signal nets open in sign-off's routing check | signoff_empty |
+| Signal nets without wires | none | 0 of 51,852 (flow/route_opens.py) | closure_empty |
+| Global route overflow | 0 | 0 gcells | closure_empty (the global route of alloc_route, closure_alloc2 and closure_ae3) |
+| DRC | clean | clean, density included (the kit's extra rules not run, as sign-off decides at this size) | signoff_empty |
+| RTL against the final netlist, equivalence, LVS | pass, pass, clean | pass, pass, clean (194,815 instances, 52,312 nets, 72 ports compared) | signoff_empty |
+| Scan shift, memory BIST on the final netlist | pass | SCAN PASS (1,033 shift cycles), BIST PASS (all 13 macros), FOURSTATE PASS | closure_empty |
 
 Core rectangle (fixed at the RTL freeze): 2,346.72 um x 2,026.08 um, lower left at (336.48, 336.42) um. Die:
 3,020 um x 2,700 um.
@@ -119,14 +120,12 @@ route (flow/eco_final.tcl), and signs the chip off; its release run passes (rele
 adds the last own target, clk_core's skew (1.445 ns against 1.5 ns): the gate allocator's leaves behind the peak
 picker's clock gate get a buffered path of their own from the gate after the tree builder (flow/cts.tcl), and the
 final ECO round gives a clock net's loads over 0.9 ns of slew a larger second buffer and steps hold buffers down
-where their hold slack allows (flow/eco_final.tcl); `make signoff` exits 0.
+where their hold slack allows (flow/eco_final.tcl); `make signoff` exits 0. Run closure_empty rebuilt that chip with `make signoff` from an
+empty build folder in one go (4.8 hours: 3.8 of stages, 45 minutes of sign-off, 15 of own scripts) and
+signed it off again with the same figures.
 
 Open (signoff/pending has no row; runs/closure_ae.rst):
 
-- The signed-off build of closure_ae3 started from closure_alloc2's build folder at ECO round 2, whose stamps matched
-  the commit's content; `make signoff` of this commit from an empty build folder has not been run in one go (run
-  closure_t was the last from an empty folder). The stages up to ECO round 2 ran in runs closure_x (synthesis to
-  stitching), alloc_route (clock tree to detailed route) and closure_alloc2 (ECO rounds 1 and 2).
 - The gate map SRAM's clock leaf (clk_macro_leaf_12) reads 0.956 ns of input slew at the slow corner on the flow's
   extraction against the 1.0 ns limit, behind the final round's second buffer: the SRAM branch's split nets are
   built from placement estimates, and the western one carried 0.66 pF of routed wire on run closure_alloc2. Hold at
@@ -140,7 +139,11 @@ Open (signoff/pending has no row; runs/closure_ae.rst):
 - The bank and register file regions of placement have no effect, since neither placer honours a region whose
   cells are not in a group (design review row 20, runs/place_pins.rst). fine_bank[2]'s write data logic stays north
   of its macro.
-- The buffered clock trunk of the closure issue has not been built.
+- The buffered clock trunk of the closure issue is built on branch clock-trunk (flow/clock_trunk.tcl: a spine down
+  the column gap with a buffer in each channel, ribs to 29 taps, the tree builder below them and delay cells that
+  level the taps) and not merged. Run clock_trunk_a took it from the clock tree to the final database: every clock
+  target met, clk_core skew 1.224 ns, clock pin slew 0.090 ns at typical, setup +0.086 ns and hold +0.081 ns in the
+  flow's own routed timing of mode func, at 0.76 ns more insertion (runs/clock_trunk.rst). It is not signed off.
 - `signoff run --release` cannot be combined with `--record` in one run, so the release run follows the recorded
   sign-off run on the same build.
 - About 38,600 instances against the planned 31,000, with LANES at the floor of 26 (specification, Readout time and
