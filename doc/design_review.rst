@@ -122,8 +122,8 @@ No.  Failing case                                Severity  Fix                  
                                                            gap and along the channels, with taps     distribution);
                                                            per region (branch clock-trunk), met      closure_s (skew 1.64
                                                            every clock target on its routed chip     ns), closure_t (skew
-                                                           (skew 1.22 ns) but is not merged: not     1.44 ns,
-                                                           signed off here.                          runs/closure_t.rst);
+                                                           (skew 1.22 ns) and passed every sign-off  1.44 ns,
+                                                           check but the record's; not merged.       runs/closure_t.rst);
                                                                                                      clock_trunk_a
                                                                                                      (runs/clock_trunk.rst)
 20   Neither placer honours a region whose       serious   Partly open. The ECO's long-net buffer    place_pins_a (no SRAM

@@ -90,6 +90,21 @@ Reading
   reads setup +0.086 ns (u_apb_slave reg_addr[0] to u_reg_file reg_rdata[4]) and hold +0.081 ns at fast, both
   above main's closure_ae3 (+0.032 and +0.031 ns). The ECO set no SRAM delay cell: the lead stayed at 0.44 to 0.45
   ns, under its 0.6 ns.
-- Not merged: its sign-off has not passed in this session (see the end of this record), and main's signed-off
-  build stays the one of runs closure_ae3 and closure_empty. Merging it means `make signoff` of the merged commit
-  from an empty build folder.
+- Not merged: main's signed-off build stays the one of runs closure_ae3 and closure_empty. Merging it means `make
+  signoff` of the merged commit from an empty build folder.
+
+Sign-off
+--------
+
+signoff_trunk is ``make gds`` and then ``make signoff-run SIGNOFF_OUT=build/signoff_trunk SIGNOFF_FLAGS=`` (no
+``--record``, so that runs/signoff.csv keeps main's figures) on the branch's build, at a lower CPU priority. It
+prints::
+
+    FAIL  record       22 of 23 items passed, 0 s
+    SIGNOFF FAIL alabama_ldp (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Every check but the record check passes, drc, lvs, slack, electrical and clocks among them: setup +0.210 ns, hold
++0.089 ns, 77.50 mW at the virus power, 959,242 um2 of cells, worst clock pin slew 89.6 ps at typical
+(u_gate_alloc map_wr_reg). The record check compares with runs/signoff.csv, which holds main's build: its one
+miss is the count of excepted endpoints, 3,544 against the 3,530 recorded. The project's own scripts other than the
+clock report and the hold share were not run on this build.

@@ -68,5 +68,5 @@ closure_ae,2026-12-26,d382fa4,final (closure_alloc2's build from ECO round 2; fi
 closure_ae2,2026-12-26,ae03c8d,final (as closure_ae with a second sg13g2_buf_8 for the far leaves and hold buffers stepped down on the extraction; flow's own setup +0.043 ns; clk_core skew 1.453 ns by hand; clk_macro_leaf_12/A 1.072 ns of slew; stopped before sign-off),0.043,0,-,0,-,-
 closure_ae3_final,2026-12-27,058b344,final (as closure_ae2 with the far leaves' buffer a sg13g2_buf_16; figures of signoff_ae3: SIGNOFF PASS; every own script of make signoff passes: clk_core skew 1.445 ns),0.209,0,0.057,0,-,957027
 release_ae3,2026-12-27,058b344,release (signoff run --release on closure_ae3's build: SIGNOFF PASS; 30 passed; release 1.1),0.209,0,0.057,0,-,957027
-clock_trunk_a,2026-12-27,038ff19,final (branch clock-trunk from closure_ae3's stitched database: buffered clk_core trunk with 29 taps; flow's own routed timing of mode func; every clock target met; clk_core skew 1.224 ns; not signed off),0.086,0,0.081,0,-,-
+clock_trunk_a,2026-12-27,038ff19,final (branch clock-trunk from closure_ae3's stitched database: buffered clk_core trunk with 29 taps; flow's own routed timing of mode func; every clock target met; clk_core skew 1.224 ns; signoff_trunk without --record: every check but record passed (setup +0.210 ns; hold +0.089 ns)),0.086,0,0.081,0,-,959242
 closure_empty,2026-12-27,6a517b8,sign-off (make signoff from an empty build folder in a clean clone; figures of signoff_empty: SIGNOFF PASS; databases byte for byte those of closure_ae3),0.209,0,0.057,0,-,957027

@@ -143,7 +143,9 @@ Open (signoff/pending has no row; runs/closure_ae.rst):
   the column gap with a buffer in each channel, ribs to 29 taps, the tree builder below them and delay cells that
   level the taps) and not merged. Run clock_trunk_a took it from the clock tree to the final database: every clock
   target met, clk_core skew 1.224 ns, clock pin slew 0.090 ns at typical, setup +0.086 ns and hold +0.081 ns in the
-  flow's own routed timing of mode func, at 0.76 ns more insertion (runs/clock_trunk.rst). It is not signed off.
+  flow's own routed timing of mode func, at 0.76 ns more insertion (runs/clock_trunk.rst). Its sign-off run
+  (signoff_trunk, without --record) passes every check except the record check, whose figures are main's build's
+  (excepted endpoints 3,544 against 3,530): setup +0.210 ns, hold +0.089 ns. Not merged, so not signed off on main.
 - `signoff run --release` cannot be combined with `--record` in one run, so the release run follows the recorded
   sign-off run on the same build.
 - About 38,600 instances against the planned 31,000, with LANES at the floor of 26 (specification, Readout time and
