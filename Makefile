@@ -148,7 +148,7 @@ KIT_GDS      := $(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 KIT_SCRIPT    = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/$(1)
 
 $(B)/cts.stamp: $(B)/stitch.odb FORCE
-	@$(STAMP) $@ $< $(SDC_ALL) flow/cts.tcl flow/read_constraints.tcl flow/views.tcl \
+	@$(STAMP) $@ $< $(SDC_ALL) flow/cts.tcl flow/clock_trunk.tcl flow/read_constraints.tcl flow/views.tcl \
 	  "$(CONFIG):Kit views,Synthesis,Placement,Clock tree"
 
 $(B)/groute.stamp: $(B)/cts.odb FORCE

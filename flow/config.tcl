@@ -242,6 +242,25 @@ set clock_cluster_diameter   60
 set clock_buffer_distance    600
 set clock_wire_limit         600
 
+# Buffered clk_core trunk (see clock_trunk.tcl): spine in the gap between
+# the macro columns (x 1,321 to 1,361 um) with a buffer in each channel
+# between macro rows (coarse, fine 4 and 5, fine 0 and 1, gate map), and
+# taps in the west strip, over the west column, in the gap, over the east
+# column and in the east region
+set clock_trunk              1
+set trunk_spine_x            1341.0
+set trunk_channel_y          {699.0 1307.0 1916.0 2252.0}
+# The spine starts in the fine 0 and 1 channel, 660 um from the pad
+set trunk_entry_y            1916.0
+set trunk_rib_x              {486.0 980.0 1341.0 1704.0 2365.0}
+set trunk_column_x_min       636.0
+set trunk_column_x_max       2047.0
+# Taps are brought to the latest tap's mean register arrival, within
+# the tolerance, by at most trunk_delay_limit delay cells each
+set trunk_delay_cells        {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_8}
+set trunk_delay_limit        4
+set trunk_balance_tolerance  0.06
+
 # Buffer beside the clk_core pad that drives the pad's loads (see cts.tcl)
 set clock_feed_buffer        sg13g2_buf_16
 

@@ -101,15 +101,19 @@ puts "cts: [llength $macro_pins] SRAM clock pins taken off clk_core"
 # Clock tree
 # ----------------------------------------------------------------------------
 
-clock_tree_synthesis \
-  -buf_list $clock_buffers \
-  -root_buf $clock_root_buffer \
-  -sink_clustering_enable \
-  -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter \
-  -distance_between_buffers $clock_buffer_distance \
-  -balance_levels \
-  -dont_use_dummy_load
+if {$clock_trunk} {
+  source flow/clock_trunk.tcl
+} else {
+  clock_tree_synthesis \
+    -buf_list $clock_buffers \
+    -root_buf $clock_root_buffer \
+    -sink_clustering_enable \
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -distance_between_buffers $clock_buffer_distance \
+    -balance_levels \
+    -dont_use_dummy_load
+}
 
 # The builder leaves some sinks on long branch wires, with clock pin slews
 # of up to 0.5 ns at the typical corner
@@ -333,6 +337,10 @@ puts "cts: $moved_registers of $alloc_registers registers of $alloc_register_pat
   in [llength $groups] groups fed by $index buffers from [plain_name $alloc_gate] at\
   [lmap value $gate_place {expr {$value / $dbu}}] um through [lmap value $corner_place {expr {$value / $dbu}}] um;\
   $removed buffers without loads removed"
+
+if {$clock_trunk} {
+  balance_trunk_taps
+}
 
 # ----------------------------------------------------------------------------
 # SRAM clock branch
