@@ -245,14 +245,17 @@ $(B)/final_timing_%.rpt: $(B)/final_timing.stamp
 	  $(call TIMED,final_timing_$*) $(BACKEND) flow/final_timing.tcl > $(LOGS)/final_timing_$*.log 2>&1 \
 	  || { tail -20 $(LOGS)/final_timing_$*.log; exit 1; }
 
-# Every corner is reported before a missed target fails the step
+# Every mode and corner is reported before a missed target fails the step
+CLOCK_REPORTS := $(foreach mode,$(MODES),$(foreach corner,slow typ fast,$(mode)_$(corner)))
+
 $(B)/clock_report.txt: $(B)/clock_report.stamp
 	missed=0; \
-	for corner in slow typ fast; do \
-	  CORNER=$$corner STAGE=final $(call TIMED,clock_report_$$corner) $(BACKEND) flow/clock_report.tcl \
-	    > $(LOGS)/clock_report_$$corner.log 2>&1 || { tail -3 $(LOGS)/clock_report_$$corner.log; missed=1; }; \
+	for report in $(CLOCK_REPORTS); do \
+	  MODE=$${report%_*} CORNER=$${report#*_} STAGE=final $(call TIMED,clock_report_$$report) \
+	    $(BACKEND) flow/clock_report.tcl > $(LOGS)/clock_report_$$report.log 2>&1 \
+	    || { tail -3 $(LOGS)/clock_report_$$report.log; missed=1; }; \
 	done; \
-	cat $(B)/clock_slow.rpt $(B)/clock_typ.rpt $(B)/clock_fast.rpt > $(B)/clock_report.tmp && \
+	cat $(foreach report,$(CLOCK_REPORTS),$(B)/clock_$(report).rpt) > $(B)/clock_report.tmp && \
 	[ $$missed -eq 0 ] && mv $(B)/clock_report.tmp $@
 
 # Stream, seal ring and fill, each in the top cell. The kit's fill leaves
@@ -329,6 +332,22 @@ utilization:
 
 ir-map:
 	python3 flow/ir_map.py $(SIGNOFF_OUT) $(SIGNOFF_OUT)/ir_map.png
+
+# Maps of the worse rail before and after the top-metal IR ECO, for runs/:
+# the database ahead of ir_eco.tcl gets a power, ir and slack run of its
+# own, and final.odb is read from the sign-off run of the build
+IR_BEFORE     := $(B)/ir_before
+IR_BEFORE_OUT := build/signoff_ir_before
+
+.PHONY: ir-maps
+ir-maps:
+	mkdir -p $(IR_BEFORE)
+	ln -sfn ../fixed.odb $(IR_BEFORE)/final.odb
+	ln -sfn ../synth.v $(IR_BEFORE)/synth.v
+	ln -sfn ../final.gds $(IR_BEFORE)/final.gds
+	signoff run signoff/$(DESIGN).toml -D build=$(IR_BEFORE) -j $(THREADS) --only power,ir,slack --out $(IR_BEFORE_OUT)
+	python3 flow/ir_map.py $(IR_BEFORE_OUT) runs/ir_hotspot.png --rails --name ir_before --database $(B)/fixed.odb
+	python3 flow/ir_map.py $(SIGNOFF_OUT) runs/ir_map.png --rails --name $(notdir $(SIGNOFF_OUT)) --database $(B)/final.odb
 
 clean:
 	rm -rf $(B)

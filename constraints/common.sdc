@@ -29,6 +29,12 @@ set_max_fanout 8 [current_design]
 # The SRAM pins keep their own 0.6 ns limit from Liberty.
 set_max_transition 1.0 [current_design]
 
+# Clock paths are held tighter, from each clock pad's core-side output to
+# every clock pin and to the res_clk pad's core-side input, because a slow
+# clock edge adds to every register's clock-to-output and to the spread of
+# the tree between corners. 0.5 ns is about 6% of the core period.
+set_max_transition -clock_path 0.5 [all_clocks]
+
 # ----------------------------------------------------------------------------
 # Board
 # ----------------------------------------------------------------------------

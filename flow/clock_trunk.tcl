@@ -105,7 +105,8 @@ for {set index 0} {$index < [llength $trunk_channel_y]} {incr index} {
   if {$index == 0 || $index == [llength $trunk_channel_y] - 1} {
     set next [expr {$index == $entry ? 1 : 0}]
   }
-  dict set spine_spare $index [expr {$clock_cluster_size - [llength $trunk_rib_x] - $next}]
+  set sram [expr {$index == $trunk_sram_channel ? 1 : 0}]
+  dict set spine_spare $index [expr {$clock_cluster_size - [llength $trunk_rib_x] - $next - $sram}]
 }
 set entry_net [spine_channel $entry $clock_root]
 set net $entry_net
@@ -116,6 +117,14 @@ set net $entry_net
 for {set index [expr {$entry - 1}]} {$index >= 0} {incr index -1} {
   set net [spine_channel $index $net]
 }
+
+# SRAM tap: one buffer after the spine buffer of its channel, ahead of the
+# register taps and their delay cells, so that the SRAM branch built below
+# it in cts.tcl can be set earlier or later than the bank registers by its
+# own delay cells. Its net stays without loads until then.
+set sram_spine [$block findInst clk_trunk_c${trunk_sram_channel}]
+set sram_tap_place [list $trunk_spine_x [lindex $trunk_channel_y $trunk_sram_channel]]
+set sram_tap_net [trunk_buffer clk_trunk_sram [[$sram_spine findITerm X] getNet] $sram_tap_place]
 
 # Sinks to their nearest tap of their kind
 set tap_loads [dict create]

@@ -260,6 +260,9 @@ set trunk_column_x_max       2047.0
 set trunk_delay_cells        {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_8}
 set trunk_delay_limit        4
 set trunk_balance_tolerance  0.06
+# The SRAM tap hangs on the spine buffer of the fine 4 and 5 channel, the
+# channel nearest the SRAM leaves' centre (about 1,550 um)
+set trunk_sram_channel       1
 
 # Buffer beside the clk_core pad that drives the pad's loads (see cts.tcl)
 set clock_feed_buffer        sg13g2_buf_16
@@ -294,14 +297,15 @@ set macro_root_buffer        sg13g2_buf_16
 set macro_group_distance     150.0
 set macro_tap_distance       500.0
 
-# The routed ECO brings the lead back with delay cells between the branch
-# root and a drive buffer of the root's size, at most four a round
-set macro_delay_cell         sg13g2_dlygate4sd3_1
+# The clock tree stage sets the lead with at most macro_delay_limit delay
+# cells between the SRAM tap and the branch root, and the first routed ECO
+# round moves the root's input along the trunk (see eco.tcl). The clock
+# report fails where the routed lead is outside macro_lead_tolerance.
 set macro_delay_limit        4
-# Each step keeps the one of these cells that leaves the lead nearest its
-# target, and steps end within macro_lead_tolerance of it
-set macro_delay_cells        {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set macro_lead_tolerance     0.12
+
+# Delay cell ahead of each result output pad (see eco.tcl)
+set macro_delay_cell         sg13g2_dlygate4sd3_1
 
 # Delay cells ahead of each result output pad (see eco.tcl)
 set result_delay_count       2
@@ -456,9 +460,9 @@ set final_eco_dont_use       {sg13g2_buf_1}
 set final_eco_hold_ladder    {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 
 # Clock nets are left alone by repair_design. A clock buffer whose net
-# reads a load slew over this figure at any corner (ns: the library's
-# 1 ns limit less eco_slew_margin) gets a second, larger buffer for the
-# loads over it (see eco_final.tcl): on run closure_alloc2 the SRAM
-# branch's split buffer clk_split_325658 (sg13g2_buf_8) drove 7 leaves
-# over 1,650 um, and its three northern leaves read 0.964 to 1.027 ns
-set final_eco_clock_slew     0.9
+# reads a load slew over this figure at any corner gets a second, larger
+# buffer beside it for the loads over it (see eco_final.tcl). The figure is
+# the SDC's clock-path limit of 0.5 ns less 10%, the margin of
+# eco_slew_margin: routed clock nets beside the gate map have come out at
+# 1,943 to 2,246 um for 292 to 500 um of pins.
+set final_eco_clock_slew     0.45

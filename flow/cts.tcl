@@ -98,6 +98,39 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_pins] SRAM clock pins taken off clk_core"
 
 # ----------------------------------------------------------------------------
+# Feed places at the clock pads
+# ----------------------------------------------------------------------------
+
+# A feed buffer sits inside the core edge next to its pad, clear of any
+# macro there. The clk_core and apb_pclk pads lie above the gate map SRAM,
+# which reaches the core's north edge, and on run clock_trunk_a the routes
+# from those pads went round its west end (about 1,500 um for 0.17 and
+# 0.23 pF), so that the pads' own outputs read 0.61 and 0.78 ns of slew at
+# the slow corner. Placed past the macro's nearer end, the feed is reached
+# along the core edge.
+proc feed_place {pad_output} {
+  set core  [$::block getCoreArea]
+  set inset [expr {10 * $::dbu}]
+  lassign [pin_centre $pad_output] x y
+  set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ni $::macro_masters} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x > [$box xMin] - $inset && $x < [$box xMax] + $inset && $y > [$box yMin] - $inset && $y < [$box yMax] + $inset} {
+      if {$x - [$box xMin] < [$box xMax] - $x} {
+        set x [expr {[$box xMin] - $inset}]
+      } else {
+        set x [expr {[$box xMax] + $inset}]
+      }
+    }
+  }
+  return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
@@ -132,11 +165,7 @@ set_propagated_clock [all_clocks]
 # the root's size beside the pad takes both loads. It delays the register
 # trees and the SRAM branch alike, so the branch's lead stays as it was.
 set pad_output [[$block findInst u_pad_clk_core] findITerm p2c]
-set core  [$block getCoreArea]
-set inset [expr {10 * $dbu}]
-lassign [pin_centre $pad_output] feed_x feed_y
-set feed_x [expr {min(max($feed_x, [$core xMin] + $inset), [$core xMax] - $inset) / double($dbu)}]
-set feed_y [expr {min(max($feed_y, [$core yMin] + $inset), [$core yMax] - $inset) / double($dbu)}]
+lassign [feed_place $pad_output] feed_x feed_y
 insert_buffer -buffer_cell $clock_feed_buffer \
   -net [get_nets [plain_name $clock_root]] \
   -location [list $feed_x $feed_y] \
@@ -158,6 +187,25 @@ if {$feed_net eq "NULL"} {
 $clock_root setSigType CLOCK
 $feed_net setSigType CLOCK
 puts "cts: feed buffer [plain_name [[$feed_net getFirstOutput] getInst]] at $feed_x $feed_y um drives [expr {[llength [$feed_net getITerms]] - 1}] loads"
+
+# The APB clock pad gets a feed buffer of its own once its tree is built
+# (the tree builder skips a net that a buffer already drives, CTS-0105)
+set apb_pad_output [[$block findInst u_pad_apb_pclk] findITerm p2c]
+insert_buffer -buffer_cell $clock_feed_buffer \
+  -net [get_nets [plain_name [$apb_pad_output getNet]]] \
+  -location [feed_place $apb_pad_output] \
+  -buffer_name clk_apb_feed -net_name clk_apb_feed_net
+set apb_feed_net "NULL"
+set apb_pad_loads [lmap iterm [[$apb_pad_output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+if {[llength $apb_pad_loads] == 1 && [string match clk_apb_feed* [[[lindex $apb_pad_loads 0] getInst] getName]]} {
+  set apb_feed_net [[[[lindex $apb_pad_loads 0] getInst] findITerm X] getNet]
+}
+if {$apb_feed_net eq "NULL"} {
+  error "cts: no feed buffer on the apb_pclk pad's net"
+}
+[$apb_pad_output getNet] setSigType CLOCK
+$apb_feed_net setSigType CLOCK
+puts "cts: APB feed buffer at [feed_place $apb_pad_output] um drives [expr {[llength [$apb_feed_net getITerms]] - 1}] loads"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -392,6 +440,62 @@ foreach group $groups {
 set root_place [list \
   [expr {round([mean [lmap place $leaf_places {lindex $place 0}]])}] \
   [expr {round([mean [lmap place $leaf_places {lindex $place 1}]])}]]
+
+# On the trunk the root sits at the SRAM tap, and the leaves hang on a
+# buffer per channel at the column gap and, below it, a buffer per column
+# side at its leaves' centre. Every leaf is then four buffers from the
+# tap, and no net of the branch leaves its channel but the root's, which
+# runs down the gap: on run closure_alloc2 one split net of the builder's
+# branch took seven leaves over 1,650 um, with 0.66 pF of routed wire and
+# 0.96 to 1.03 ns of slew at its far leaves.
+if {$clock_trunk} {
+  set root_place [lmap value $sram_tap_place {expr {round($value * $dbu)}}]
+  set channel_sides [dict create]
+  for {set index 0} {$index < [llength $leaf_places]} {incr index} {
+    lassign [lindex $leaf_places $index] leaf_x leaf_y
+    set channel 0
+    for {set c 1} {$c < [llength $trunk_channel_y]} {incr c} {
+      if {abs($leaf_y - [lindex $trunk_channel_y $c] * $dbu) < abs($leaf_y - [lindex $trunk_channel_y $channel] * $dbu)} {
+        set channel $c
+      }
+    }
+    set side [expr {$leaf_x < $trunk_spine_x * $dbu ? "west" : "east"}]
+    dict lappend channel_sides $channel $side $index
+  }
+  set level_count 0
+  foreach channel [lsort -integer [dict keys $channel_sides]] {
+    set channel_y [expr {round([lindex $trunk_channel_y $channel] * $dbu)}]
+    set channel_buffer [odb::dbInst_create $block $root_master clk_macro_ch$channel]
+    set channel_net [odb::dbNet_create $block clk_macro_ch${channel}_net]
+    [$channel_buffer findITerm A] connect $trunk_net
+    [$channel_buffer findITerm X] connect $channel_net
+    $channel_buffer setLocation [expr {round($trunk_spine_x * $dbu)}] $channel_y
+    $channel_buffer setPlacementStatus PLACED
+    $channel_net setSigType CLOCK
+    incr level_count
+    set sides [dict create]
+    foreach {side index} [dict get $channel_sides $channel] {
+      dict lappend sides $side $index
+    }
+    dict for {side indices} $sides {
+      set side_x [expr {round([mean [lmap index $indices {lindex $leaf_places $index 0}]])}]
+      set side_buffer [odb::dbInst_create $block $root_master clk_macro_ch${channel}_$side]
+      set side_net [odb::dbNet_create $block clk_macro_ch${channel}_${side}_net]
+      [$side_buffer findITerm A] connect $channel_net
+      [$side_buffer findITerm X] connect $side_net
+      $side_buffer setLocation $side_x $channel_y
+      $side_buffer setPlacementStatus PLACED
+      $side_net setSigType CLOCK
+      incr level_count
+      foreach index $indices {
+        set input [[$block findInst clk_macro_leaf_$index] findITerm A]
+        $input disconnect
+        $input connect $side_net
+      }
+    }
+  }
+  puts "cts: SRAM branch on the trunk: [dict size $channel_sides] channels, $level_count channel and side buffers"
+}
 $root_buffer setLocation {*}$root_place
 $root_buffer setPlacementStatus PLACED
 $trunk_net setSigType CLOCK
@@ -521,12 +625,54 @@ proc tap_candidates {} {
   return $candidates
 }
 
-# The branch starts on the feed buffer's net, then moves to the tap whose
-# arrival leaves the wanted lead once the branch's own delay is known. A
-# second round corrects for the new input wire.
+# On the trunk the branch starts on the SRAM tap, and delay cells between
+# the tap and the root bring the lead down to its target, one at a time,
+# each the one of trunk_delay_cells that leaves the lead nearest it. The
+# routed ECO's first round moves the root's input along the trunk from
+# there (eco.tcl).
 set root_input [$root_buffer findITerm A]
-$root_input connect $feed_net
-for {set round 0} {$round < 3} {incr round} {
+if {$clock_trunk} {
+  $root_input connect $sram_tap_net
+  lassign $root_place x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  estimate_parasitics -placement
+  for {set step 0} {$step <= $macro_delay_limit} {incr step} {
+    set bank_arrival  [mean [lmap iterm $bank_pins {arrival $iterm}]]
+    set macro_arrival [mean [lmap iterm $macro_pins {arrival $iterm}]]
+    set lead [expr {$bank_arrival - $macro_arrival}]
+    puts [format "cts: SRAM tap step %d, SRAM pins %.3f ns, bank registers %.3f ns, lead %.3f ns against %.3f ns" \
+      $step $macro_arrival $bank_arrival $lead $macro_clock_lead]
+    if {$lead - $macro_clock_lead < $macro_lead_tolerance / 2.0 || $step == $macro_delay_limit} {
+      break
+    }
+    insert_buffer -buffer_cell [lindex $trunk_delay_cells 0] \
+      -net [get_nets [string map {[ \\[ ] \\]} [plain_name [$root_input getNet]]]] \
+      -load_pins [sta_pin $root_input] -location $location \
+      -buffer_name clk_trunk_sram_delay_$step -net_name clk_trunk_sram_delay_net_$step
+    [$root_input getNet] setSigType CLOCK
+    set delay_inst [[[$root_input getNet] getFirstOutput] getInst]
+    trunk_estimate $delay_inst
+    set best_cell ""
+    set best_error 1e9
+    foreach cell $trunk_delay_cells {
+      replace_cell [get_cells [string map {[ \\[ ] \\]} [plain_name $delay_inst]]] $cell
+      trunk_estimate $delay_inst
+      set error [expr {abs($bank_arrival - [mean [lmap iterm $macro_pins {arrival $iterm}]] - $macro_clock_lead)}]
+      if {$error < $best_error} {
+        set best_cell $cell
+        set best_error $error
+      }
+    }
+    replace_cell [get_cells [string map {[ \\[ ] \\]} [plain_name $delay_inst]]] $best_cell
+    trunk_estimate $delay_inst
+  }
+} else {
+  # The branch starts on the feed buffer's net, then moves to the tap whose
+  # arrival leaves the wanted lead once the branch's own delay is known. A
+  # second round corrects for the new input wire.
+  $root_input connect $feed_net
+}
+for {set round 0} {!$clock_trunk && $round < 3} {incr round} {
   estimate_parasitics -placement
   set bank_arrival  [mean [lmap iterm $bank_pins {arrival $iterm}]]
   set macro_arrival [mean [lmap iterm $macro_pins {arrival $iterm}]]

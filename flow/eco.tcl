@@ -357,12 +357,15 @@ global_route -start_incremental -allow_congestion
 # SRAM clock lead on the routed trees
 # ----------------------------------------------------------------------------
 
-# The clock tree stage sets the SRAM branch's lead on placement estimates.
-# On the first routed chip the register trees came out about 2 ns slower
-# than estimated, because their wires go around the macros, while the SRAM
-# branch kept its length: the SRAM pins led the bank registers by about
-# 2 ns instead of macro_clock_lead, and the bank write paths missed setup
-# by 3 ns. Delay cells ahead of the branch root bring the lead back.
+# The clock tree stage sets the SRAM branch's lead on placement estimates,
+# and the routed leads of this design have come out anywhere from 0.45 ns
+# (run clock_trunk_a) to 0.88 ns (run closure_w) against 0.6 ns. So the
+# first round reads the lead on its extraction and moves the branch root's
+# input to the trunk net whose arrival brings the lead nearest its target,
+# earlier or later: the SRAM tap, its delay cells, the spine, ribs and
+# register taps with their delay cells, within macro_tap_distance of the
+# root and with a load to spare. The SRAM tap's delay cells that the move
+# leaves without loads are taken out. Round 2 only reports the lead.
 proc plain_name {object} {
   return [string map {\\ {}} [$object getName]]
 }
@@ -388,6 +391,11 @@ proc mean_arrival {iterms} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+proc signal_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {
+    [$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]
+}
+
 set macro_pins {}
 set bank_pins  {}
 foreach inst [$block getInsts] {
@@ -407,91 +415,126 @@ set branch_root [$block findInst clk_macro_root]
 if {[llength $macro_pins] == 0 || [llength $bank_pins] == 0 || $branch_root eq "NULL"} {
   error "eco: SRAM clock pins, bank registers or the SRAM branch root not found"
 }
-# Each step puts a delay cell ahead of the branch's drive buffer and keeps
-# the one of macro_delay_cells that leaves the lead nearest
-# macro_clock_lead: with the 0.64 ns cell alone, run closure_eco_q kept a
-# lead of 0.879 ns, and the SRAM pins then set the low end of clk_core's
-# skew. Every round sets the lead on its own extraction, since run s read
-# 0.95 to 1.0 ns in round 2 after round 1 had set 0.64 ns on estimates.
+set root_input [$branch_root findITerm A]
+
 proc branch_lead {} {
   return [expr {[mean_arrival $::bank_pins] - [mean_arrival $::macro_pins]}]
 }
 
-# The delay cells stand between the branch root and a drive buffer of the
-# root's size, which takes the root's loads. On run s they stood ahead of
-# the root on the clk_core pad's net, whose slew then missed its limit
-# (1.23 ns at the register tree's first buffer).
-proc signal_loads {net} {
-  return [lmap iterm [$net getITerms] {expr {
-    [$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]
-}
-
-proc branch_drive {} {
-  set output [$::branch_root findITerm X]
-  while {true} {
-    set loads [signal_loads [$output getNet]]
-    if {[llength $loads] != 1} {
-      return ""
-    }
-    set inst   [[lindex $loads 0] getInst]
-    set master [[$inst getMaster] getName]
-    if {$master eq $::macro_root_buffer} {
-      return $inst
-    }
-    if {$master ni $::macro_delay_cells} {
-      return ""
+proc trunk_candidates {} {
+  lassign [$::branch_root getLocation] root_x root_y
+  set candidates {}
+  foreach inst [$::block getInsts] {
+    if {![string match clk_trunk_* [$inst getName]]} {
+      continue
     }
     set output [$inst findITerm X]
-  }
-}
-
-set step_count 0
-for {set step 0} {$step < $macro_delay_limit} {incr step} {
-  set lead [branch_lead]
-  puts [format "eco: SRAM clock lead %.3f ns against %.3f ns" $lead $macro_clock_lead]
-  if {$lead - $macro_clock_lead < $macro_lead_tolerance} {
-    break
-  }
-  lassign [$branch_root getLocation] x y
-  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  set drive [branch_drive]
-  if {$drive eq ""} {
-    set root_net [[$branch_root findITerm X] getNet]
-    insert_buffer -buffer_cell $macro_root_buffer \
-      -net [get_nets [string map {[ \\[ ] \\]} [plain_name $root_net]]] \
-      -load_pins [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? [sta_pin $iterm] : [continue]}}] \
-      -location $location -buffer_name clk_macro_drive_r${eco_round} -net_name clk_macro_drive_net_r${eco_round}
-    set drive [[lindex [signal_loads $root_net] 0] getInst]
-    [[$drive findITerm X] getNet] setSigType CLOCK
-    estimate_cell_nets $drive
-  }
-  set drive_input [$drive findITerm A]
-  insert_buffer -buffer_cell [lindex $macro_delay_cells 0] \
-    -net [get_nets [string map {[ \\[ ] \\]} [plain_name [$drive_input getNet]]]] \
-    -load_pins [sta_pin $drive_input] -location $location \
-    -buffer_name clk_macro_delay_r${eco_round}_$step -net_name clk_macro_delay_net_r${eco_round}_$step
-  # insert_buffer appends a number to the names it is given, so the new
-  # net and cell are found through the drive buffer's input
-  [$drive_input getNet] setSigType CLOCK
-  set delay_inst [[[$drive_input getNet] getFirstOutput] getInst]
-  estimate_cell_nets $delay_inst
-  set best_cell  ""
-  set best_error 1e9
-  foreach cell $macro_delay_cells {
-    replace_cell [get_cells [string map {[ \\[ ] \\]} [plain_name $delay_inst]]] $cell
-    estimate_cell_nets $delay_inst
-    set error [expr {abs([branch_lead] - $macro_clock_lead)}]
-    puts [format "eco:   %s leaves a lead of %.3f ns" $cell [branch_lead]]
-    if {$error < $best_error} {
-      set best_cell  $cell
-      set best_error $error
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [llength [signal_loads $net]]
+    if {$loads >= $::clock_cluster_size && $net ne [$::root_input getNet]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $root_x) + abs($y - $root_y) > $::macro_tap_distance * $::dbu} {
+      continue
+    }
+    set value [get_property [sta_pin $output] arrival_max_rise]
+    if {[string is double -strict $value] && abs($value) < 1e3} {
+      lappend candidates [list $net $value]
     }
   }
-  replace_cell [get_cells [string map {[ \\[ ] \\]} [plain_name $delay_inst]]] $best_cell
-  estimate_cell_nets $delay_inst
-  incr step_count
+  return $candidates
 }
-puts "eco: $step_count delay cells ahead of the SRAM branch's drive buffer"
+
+set lead_before [branch_lead]
+set root_net_before [plain_name [$root_input getNet]]
+puts [format "eco: SRAM clock lead %.3f ns against %.3f ns, branch root on %s" $lead_before $macro_clock_lead $root_net_before]
+
+# The move runs once the resizer has set up its estimator (the result
+# outputs' delay cells below); estimating a net before that crashed the
+# session
+proc move_branch_root {} {
+  global block root_input bank_pins macro_pins macro_clock_lead lead_before root_net_before
+  # Each pass estimates the move from the current wire, so the root ends
+  # on whichever net read the lead nearest its target
+  set kept_net   [$root_input getNet]
+  set kept_error [expr {abs($lead_before - $macro_clock_lead)}]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set input_arrival [get_property [sta_pin $root_input] arrival_max_rise]
+    set branch_delay  [expr {[mean_arrival $macro_pins] - $input_arrival}]
+    set wanted [expr {[mean_arrival $bank_pins] - $macro_clock_lead - $branch_delay}]
+    set current [$root_input getNet]
+    set current_arrival [get_property [sta_pin [$current getFirstOutput]] arrival_max_rise]
+    # The current net's wire delay to the root stays with the root
+    set wire_delay [expr {$input_arrival - $current_arrival}]
+    set best $current
+    set best_error [expr {abs($input_arrival - $wanted)}]
+    foreach candidate [trunk_candidates] {
+      lassign $candidate net net_arrival
+      set error [expr {abs($net_arrival + $wire_delay - $wanted)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best eq $current} {
+      break
+    }
+    $root_input disconnect
+    $root_input connect $best
+    est::estimate_parasitic_net [sta_net $best]
+    if {[llength [$current getITerms]] > 1} {
+      est::estimate_parasitic_net [sta_net $current]
+    }
+    set lead [branch_lead]
+    puts [format "eco:   pass %d: root moved from %s to %s, lead %.3f ns" \
+      $pass [plain_name $current] [plain_name $best] $lead]
+    if {abs($lead - $macro_clock_lead) < $kept_error} {
+      set kept_net   $best
+      set kept_error [expr {abs($lead - $macro_clock_lead)}]
+    }
+  }
+  if {[$root_input getNet] ne $kept_net} {
+    set current [$root_input getNet]
+    $root_input disconnect
+    $root_input connect $kept_net
+    est::estimate_parasitic_net [sta_net $kept_net]
+    if {[llength [$current getITerms]] > 1} {
+      est::estimate_parasitic_net [sta_net $current]
+    }
+    puts [format "eco:   root back on %s, lead %.3f ns" [plain_name $kept_net] [branch_lead]]
+  }
+
+  # Delay cells of the SRAM tap left without loads
+  set removed 1
+  set removed_count 0
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match clk_trunk_sram_delay* [$inst getName]]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL" || [llength [signal_loads $output]] == 0} {
+        set input_net [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+          odb::dbNet_destroy $output
+        }
+        if {$input_net ne "NULL" && [llength [$input_net getITerms]] > 1} {
+          est::estimate_parasitic_net [sta_net $input_net]
+        }
+        incr removed
+        incr removed_count
+      }
+    }
+  }
+  puts [format "eco: SRAM clock lead %.3f ns before, %.3f ns after; branch root on %s before, %s after; %d SRAM tap delay cells removed" \
+    $lead_before [branch_lead] $root_net_before [plain_name [$root_input getNet]] $removed_count]
+}
 
 # ----------------------------------------------------------------------------
 # Clock leaves
@@ -570,6 +613,10 @@ foreach inst [expr {$eco_round == 1 ? [$block getInsts] : {}}] {
 }
 if {$eco_round == 1 && $result_pads != 10} {
   error "eco: expected 10 result output pads, found $result_pads"
+}
+
+if {$eco_round == 1} {
+  move_branch_root
 }
 
 # ----------------------------------------------------------------------------

@@ -187,11 +187,11 @@ proc design_is_routed {args} {
 # loads (run closure_ae) brought the SRAM branch's nearest SRAM from 2.025
 # to 1.820 ns and clk_core's skew over its target, and a second buffer of
 # the same sg13g2_buf_8 (run closure_ae2) left the gate map SRAM's leaf at
-# 1.072 ns on its route. Where every load is over the figure, the buffer
-# itself takes the next larger cell.
+# 1.072 ns on its route. Where every load is over the figure, the net is
+# left and logged: a larger driver is never used.
 proc repair_clock_slews {} {
-  set split   0
-  set resized 0
+  set split 0
+  set left  0
   foreach net [$::block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
@@ -239,16 +239,12 @@ proc repair_clock_slews {} {
       $clone setPlacementStatus PLACED
       puts "eco final: clock net [plain_name $net]: [llength $over] of [llength $loads] loads over the slew figure moved to clk_far_$count ($cell, beside $master): $names"
       incr split
-    } elseif {$index < [llength $::clock_buffers] - 1} {
-      set larger [lindex $::clock_buffers [expr {$index + 1}]]
-      replace_cell [get_cells [string map {[ \\[ ] \\]} [plain_name $inst]]] $larger
-      puts "eco final: clock buffer [plain_name $inst] $master -> $larger, every load over the slew figure: $names"
-      incr resized
     } else {
-      puts "eco final: clock net [plain_name $net] left: every load over the slew figure and no larger cell: $names"
+      puts "eco final: clock net [plain_name $net] left: every load over the slew figure: $names"
+      incr left
     }
   }
-  puts "eco final: $split clock nets split, $resized clock buffers upsized for their load slews"
+  puts "eco final: $split clock nets split, $left left with every load over the slew figure"
 }
 set clock_far_count 0
 repair_clock_slews

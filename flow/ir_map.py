@@ -77,14 +77,19 @@ def drop_item(report, net):
     fail(f"the ir check reports no drop for {net}")
 
 
-def slack(report, kind):
-    """Setup or hold WNS: a figure of the whole run, else of its slack check."""
-    name = f"{kind}_slack_ns"
-    value = report.get("figures", {}).get(name)
-    if value is None:
-        value = report.get("checks", {}).get("slack", {}).get("figures", {}).get(name)
-    value = value["value"] if isinstance(value, dict) else value
-    return value if isinstance(value, (int, float)) else None
+def slack(report, kind, corner):
+    """Setup or hold WNS over every mode at one corner (slow or fast), from the run's figures
+    setup_slack_MODE_CORNER_ns, else those of its slack check."""
+    pattern = re.compile(rf"{kind}_slack_[a-z]+_{corner}_[^_]+_[^_]+_ns")
+    for figures in (report.get("figures", {}), report.get("checks", {}).get("slack", {}).get("figures", {})):
+        values = []
+        for name, value in figures.items():
+            value = value["value"] if isinstance(value, dict) else value
+            if pattern.fullmatch(name) and isinstance(value, (int, float)):
+                values.append(value)
+        if values:
+            return min(values)
+    return None
 
 
 def database(report, folder):
@@ -259,17 +264,17 @@ def read_rail(report, folder, net):
             "place": place, "supply": supply, "points": points}
 
 
-def read_run(folder, timing_path, name):
+def read_run(folder, timing_path, name, database_name=None):
     """Both rails of a sign-off run with an ir check, and the WNS of its timing."""
     report_path = os.path.join(folder, "report.json")
     report = read_json(report_path)
     if "ir" not in report.get("checks", {}):
         fail(f"{report_path} has no ir check")
     timing = read_json(timing_path) if timing_path else report
-    setup = slack(timing, "setup")
-    hold = slack(timing, "hold")
+    setup = slack(timing, "setup", "slow")
+    hold = slack(timing, "hold", "fast")
     if setup is None or hold is None:
-        fail(f"{timing_path or report_path} holds no setup_slack_ns and hold_slack_ns")
+        fail(f"{timing_path or report_path} holds no setup slack at the slow corner and hold slack at the fast one")
 
     ir_folder = os.path.join(folder, "ir")
     if not os.path.isdir(ir_folder):
@@ -277,7 +282,8 @@ def read_run(folder, timing_path, name):
     rails = {net: read_rail(report, ir_folder, net) for net in RAILS}
     worse = max(rails, key=lambda net: rails[net]["share"])
     timing_name = os.path.basename(os.path.dirname(os.path.abspath(timing_path))) if timing_path else None
-    return {"name": name or os.path.basename(os.path.normpath(folder)), "database": database(report, folder),
+    return {"name": name or os.path.basename(os.path.normpath(folder)),
+            "database": database_name or database(report, folder),
             "rails": rails, "worse": worse, "setup": setup, "hold": hold, "timing_name": timing_name}
 
 
@@ -292,7 +298,7 @@ def run_lines(run, shown):
     rail = run["rails"][shown]
     lines.append(f"worst at {rail['instance']} ({rail['place'][0]:.1f}, {rail['place'][1]:.1f})")
     source = f" ({run['timing_name']})" if run["timing_name"] else ""
-    lines.append(f"WNS setup {run['setup']:+.3f} ns, hold {run['hold']:+.3f} ns{source}")
+    lines.append(f"WNS setup {run['setup']:+.3f} ns at slow, hold {run['hold']:+.3f} ns at fast{source}")
     return lines
 
 
@@ -381,22 +387,28 @@ def main():
                                          "worse rail of each run side by side, on one scale")
     parser.add_argument("--before-timing", help="report.json with the WNS of the run before the fixes")
     parser.add_argument("--before-name", help="name of the run before the fixes")
+    parser.add_argument("--database", help="database named under the map, in place of the run's own entry")
+    parser.add_argument("--before-database", help="database of the run before the fixes, named under its map")
+    parser.add_argument("--rails", action="store_true", help="both rails of the run in one picture, side by side")
     args = parser.parse_args()
 
-    after = read_run(args.run, args.timing, args.name)
-    runs = [read_run(args.before, args.before_timing, args.before_name), after] if args.before else [after]
+    after = read_run(args.run, args.timing, args.name, args.database)
+    runs = ([read_run(args.before, args.before_timing, args.before_name, args.before_database), after]
+            if args.before else [after])
     for run in runs:
         for net, rail in run["rails"].items():
             print(f"{run['name']:<16} {net:<4} {len(rail['points']):>7} pins  {rail['millivolts']:6.2f} mV  "
                   f"{rail['share']:6.3f} % of {rail['supply']:.2f} V  x{POWER_SCALE:g} "
                   f"{POWER_SCALE * rail['share']:6.3f} % (limit {POWER_SCALE * rail['bar']:.2f} %)  "
                   f"at {rail['instance']} ({rail['place'][0]:.1f}, {rail['place'][1]:.1f})")
-        print(f"{run['name']:<16} WNS setup {run['setup']:+.3f} ns, hold {run['hold']:+.3f} ns")
+        print(f"{run['name']:<16} WNS setup {run['setup']:+.3f} ns at slow, hold {run['hold']:+.3f} ns at fast")
 
     stem = args.png[:-len(".png")] if args.png.endswith(".png") else args.png
     if args.before:
         shown = [(run, run["rails"][run["worse"]]) for run in runs]
         pictures = [(args.png, shown)]
+    elif args.rails:
+        pictures = [(args.png, [(after, rail) for rail in after["rails"].values()])]
     else:
         pictures = [(f"{stem}_{net}.png", [(after, rail)]) for net, rail in after["rails"].items()]
     for path, maps in pictures:

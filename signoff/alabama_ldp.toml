@@ -72,9 +72,17 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 # ----------------------------------------------------------------------------
 
 [[timing.macro_pin]]
-name   = ["u_pad_res_*/pad", "u_pad_apb_prdata_*/pad", "u_pad_apb_pready/pad", "u_pad_apb_pslverr/pad",
-          "u_pad_irq/pad", "u_pad_mbist_done/pad", "u_pad_mbist_fail/pad"]
+name   = ["u_pad_res_data_*/pad", "u_pad_res_sof/pad", "u_pad_res_valid/pad", "u_pad_apb_prdata_*/pad",
+          "u_pad_apb_pready/pad", "u_pad_apb_pslverr/pad", "u_pad_irq/pad", "u_pad_mbist_done/pad",
+          "u_pad_mbist_fail/pad"]
 reason = "output pads drive the 10 pF board load, above their Liberty cap limit but inside their delay tables"
+
+# The forwarded result clock leaves through the same output pad into the
+# same board load, so its outside pin is a clock path that the SDC's 0.5 ns
+# clock-path limit cannot hold: 3.748 ns of slew at the slow corner
+[[timing.macro_pin]]
+name   = ["u_pad_res_clk/pad"]
+reason = "res_clk output pad drives the 10 pF board load, 3.748 ns of slew at the slow corner, inside its delay tables; no output pad of the kit reaches the 0.5 ns clock-path limit there"
 
 # ----------------------------------------------------------------------------
 # Power and IR drop
