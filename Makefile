@@ -339,7 +339,11 @@ ir-map:
 IR_BEFORE     := $(B)/ir_before
 IR_BEFORE_OUT := build/signoff_ir_before
 
-.PHONY: ir-maps
+# Worst setup and hold path of each mode from the sign-off run, for runs/
+.PHONY: ir-maps worst-paths
+worst-paths:
+	python3 flow/worst_paths.py $(SIGNOFF_OUT) $(notdir $(SIGNOFF_OUT)) runs/$(notdir $(SIGNOFF_OUT))_paths.rst
+
 ir-maps:
 	mkdir -p $(IR_BEFORE)
 	ln -sfn ../fixed.odb $(IR_BEFORE)/final.odb

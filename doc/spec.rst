@@ -412,10 +412,11 @@ takes 28,812 cycles in the workload run, which leaves 4% of the flyback. The lan
 the run record of the lane choice.
 
 Instances are counted one way throughout: the synthesized standard cells without buffers and tie cells, plus the 13
-macros and the 92 pads. The synthesis of the frozen RTL counts 38,625 instances (38,520 standard cells), and this is
-the chip's planned size against the 31,000 of the requirements. The function is neither cut nor padded to reach that
-figure. Placement adds the tie cells, which are shared by up to eight pins within 30 um (2,385 ties for 9,678 tied
-pins, mostly the reset pins of registers without a reset), and the clock tree, repair and hold buffers come on top.
+macros and the 92 pads. The synthesis of the frozen RTL in run closure_rel12 counts 38,601 instances (38,496 standard
+cells), and this is the chip's planned size against the 31,000 of the requirements. The function is neither cut nor
+padded to reach that figure. Placement adds the tie cells, which are shared by up to eight pins within 30 um (2,385 ties
+for 9,678 tied pins, mostly the reset pins of registers without a reset), and the clock tree, repair and hold buffers
+come on top.
 
 Event rate
 ----------
@@ -459,49 +460,96 @@ port and one for the BIST controller.
 Clock distribution
 ------------------
 
-Each clock pad feeds a buffered tree whose nets route on Metal3 to Metal5, with a buffer every 600 um at most and
-leaf clusters of at most eight sinks (the Liberty fanout limit). On the stock layers, Metal1 and Metal2 included, the
-trees reached 7.4 ns of insertion with a repeater every 200 um. The macros block Metal1 to Metal4, so a tree crosses
-the macro field on Metal5 alone; in the channels it needs a vertical layer as well, and with Metal4 alone there the
-global routes of run closure_eco_q took the gate map's leaves over the gate map SRAM and back (2,246 um of route for
-292 um of pins), which made those registers 1.2 ns late. Metal3 takes those runs in the channels. The SRAM clock pins
-have a branch of their own that leads the bank registers by about 0.6 ns at the slow corner (`Margins`_). Each round
-of the routed ECO sets it on its own extraction, to within 0.12 ns, with delay cells of three sizes and a buffer
-between the branch root and a second buffer of the root's size, which keeps them off the clk_core pad's net. A
-buffer of the root's size beside the clk_core pad drives the pad's loads, since the pad's input cell brought 1.03 ns
-of slew to the branch root 1,340 um away (run closure_w). The clock tree stage taps the branch off the register
-tree on placement estimates, and the delay cells can only lower the lead: run closure_x read 0.467 ns on its tap
-after the detailed route, and hold repair at the SRAM inputs took 749 buffers in its first ECO round. Routed
-balancing of clk_core by moving register groups to other taps and cloning clock gates was tried on runs closure_r
-and closure_s and taken out, since it lowered no latest pin and its cloned gates broke the slew limit of the enable
-nets. The APB reset synchronizer is placed at the APB slave's centre after global placement, so that its two
-registers sit on clk_apb's tree beside the registers that they reset (near the reset pad, 600 um away, they came
-0.55 ns after them on run closure_t). The gate allocator's registers sit behind the peak picker's clock gate, across
-the gate map's channel from the gate; the tree builder's branch to them left the channel north of the core edge and
-came back, and they were the latest clk_core pins (3.855 ns, skew 1.896 ns on run closure_z). After the tree builder,
-the allocator's leaves west of the gate are cut from the picker's tree and fed from the gate through a path of buffers
-of the root's size, one every 600 um at most, with the leaves grouped by x (at most eight, at most 200 um wide) under
-a buffer each (latest pin 3.351 ns, skew 1.445 ns on run closure_ae3). The last round of the routed ECO gives a clock
-net whose loads read over 0.9 ns of slew at any corner a second buffer beside its driver, the next larger clock
-buffer, for those loads: the SRAM branch's western split net drives seven leaf buffers over 1,650 um, and its farthest
-leaf read 1.026 ns (run closure_alloc2). A larger driver for the whole net would bring that net's nearest SRAM 0.2 ns
-earlier and clk_core's skew over its target (1.530 ns on run closure_ae). A leaf net that the router takes far around the macros gets a buffer among its pins on the
-routed layout once its clock pins see more than 0.16 ns at the slow corner (150 ps at typical times 1.19, the ratio of
-the two corners on the worst pin of run closure_rtl_k). The targets below hold at the slow corner on the final layout,
-over every register and SRAM clock pin of the clock, and the clock pin slew stays at or under 150 ps at the typical
-corner.
+clk_core reaches its clock pins through a trunk that the flow builds by hand, with trees of the tree builder below the
+trunk's taps. The sensor, APB and result clocks have trees of the tree builder from their pads. Every clock net routes
+on Metal3 to Metal5, with a buffer every 600 um at most and at most eight sinks on a net (the Liberty fanout limit).
+The macros block Metal1 to Metal4, so a clock net crosses the macro field on Metal5 alone, and Metal3 takes its
+horizontal runs in the channels.
 
-==========  ================  ==========
-Clock       Insertion (ns)    Skew (ns)
-==========  ================  ==========
-clk_core    5.0 at most       1.5
-clk_res     7.0 at most       0.3
-clk_sns     2.0 at most       0.3
-clk_apb     4.0 at most       0.6
-==========  ================  ==========
+The trunk starts at a feed buffer next to the clk_core pad. The pad lies above the gate map SRAM, which reaches the
+core's north edge, so the feed buffer is placed inside the core past the SRAM's east end and the pad's output reaches
+it along the core edge. The apb_pclk pad, beside it, has a feed buffer of its own at the same place. From the feed a
+spine of sg13g2_buf_16 cells runs down the gap between the macro columns (x 1,341 um). The gap has no rows, so the
+spine has one buffer in each channel that it crosses (y 699, 1,307, 1,916 and 2,252 um). It is entered in the channel
+of fine banks 0 to 3 and runs from there up to the gate map's channel and down to the coarse channel. Each spine
+buffer drives a rib buffer halfway along its channel to each of five tap points: the west strip (x 486 um), the middle
+of each macro column (980 and 1,704 um), the gap and the east region (2,365 um).
 
-The skew of clk_core covers the gated groups of the banks, lanes and peak picker, and its 1.5 ns leaves the hold
-repair within its allowance. clk_res is the divided clock and includes the divider's clock-to-output.
+Every register clock pin and clock gate on clk_core goes to the nearest tap of its kind. Registers and gates have
+taps of their own, since a gate's registers come a gate and a tree later than the registers beside it, and a gate tap
+within 600 um of the spine hangs on the spine buffer itself where the fanout limit leaves a load. The 1,609 sinks take
+29 taps. The tree builder builds a tree below each tap and behind each clock gate. Each register tap whose registers
+come earlier on average than those of the latest tap gets up to four delay cells at its input, which bring its mean
+arrival within 0.06 ns of the latest on placement estimates. The latest tap is the peak picker's clock gate.
+
+The gated groups are the lanes (one gate for each group of eight), the banks, the peak picker with the gate
+allocator, the core side of the result port and the BIST controller. The peak picker's gate sits in the north-east
+and also clocks the gate allocator in the north-west strip, across the gate map's channel. The allocator's leaves west
+of the gate are cut from the picker's tree and fed through a path of buffers of their own from the gate, one every
+600 um at most, with the leaves grouped by x (at most eight and 200 um wide) under a buffer each. The APB reset
+synchronizer is placed at the APB slave's centre, so that its registers sit on clk_apb's tree beside the registers
+that they reset.
+
+The 25 SRAM clock pins hang on a branch of their own, which leads the bank registers. The branch starts at the SRAM
+tap, one buffer after the spine buffer of the channel of fine banks 4 to 7 and ahead of the register taps and their
+delay cells. Up to four delay cells between the SRAM tap and the branch root set the lead on placement estimates. The
+root, at the gap, drives one buffer for each channel at the gap, each of those drives one buffer for each column side
+at the centre of its leaves, and each leaf buffer drives the two clock pins of one facing pair of SRAMs. Every SRAM
+clock pin is therefore the same number of buffers from the SRAM tap, and no net of the branch but the root's leaves
+its channel. The routed lead has come out 0.15 ns below and 0.28 ns above its placement estimate on this design, so
+the first round of the routed ECO reads the lead on its extraction and moves the root's input to the trunk net whose
+arrival brings the lead nearest its target. The candidates are the SRAM tap, its delay cells, the spine, the ribs and
+the register taps with their delay cells, within 500 um of the root. Delay cells of the SRAM tap that the move leaves
+without loads are removed.
+
+Every clock path is limited to 0.5 ns of slew by the SDC, at every pin of the clock network from the clock pads'
+core-side outputs through buffers, delay cells, clock gates, the divider and the bypass mux to the register, latch
+and SRAM clock pins and the core-side input of the ``res_clk`` pad. The trees are built to the limit at the slow
+corner on placement estimates. The router takes some clock nets far around the macros, so the last round of the
+routed ECO gives a clock buffer whose routed loads read more than 0.45 ns (the limit less 10%) at any corner a second
+buffer beside it for those loads. A larger driver for the whole net is not used, because it brings the net's near
+pins earlier and widens the skew. The outside pin of the ``res_clk`` pad drives the 10 pF board load with 3.748 ns of
+slew at the slow corner. No output pad of the kit comes under 0.5 ns at that load, so this pin is held to the pad's
+delay tables like the other output pads and not to the clock-path limit.
+
+The targets below hold on the final layout at the slow corner in mode func, over every register and SRAM clock pin of
+each clock, and the clock-path limit holds at every corner in every mode.
+
+==========================  =================  ===========================================================
+Target                      Value              Budget it serves
+==========================  =================  ===========================================================
+clk_core insertion          5.0 ns at most     Derate on the unshared part of the tree
+clk_core skew               1.5 ns at most     Hold allowance
+SRAM clock lead             0.6 +- 0.12 ns     SRAM read path, SRAM input hold, clk_core skew
+clk_res insertion, skew     7.0 ns, 0.3 ns     Result port hold at the forwarded clock
+clk_sns insertion, skew     2.0 ns, 0.3 ns     Sensor input hold
+clk_apb insertion, skew     4.0 ns, 0.6 ns     APB output budget
+Clock-path slew             0.5 ns at most     Clock-to-output and tree delay over corners
+Clock pin slew, typical     150 ps at most     Sign-off's clock check
+==========================  =================  ===========================================================
+
+The derate of 5% acts early on one clock path and late on the other wherever two registers do not share the tree, so
+two registers on different taps lose 10% of their unshared insertion to setup and to hold. At 5.0 ns that is at most
+0.5 ns, which the 2.7 ns of the bank write path (`Margins`_) covers. A capture register that is clocked s ns after
+its launch register needs s ns more of hold delay on that path. With clk_core's skew at 1.5 ns the hold buffers took
+3.04% of the cell area on run closure_ae3 against the allowance of 10%.
+
+The SRAM clock lead is the mean arrival at the bank registers less that at the SRAM clock pins. It adds to the 0.96 ns
+of the bank read path, and it covers 0.6 ns of the 1.0 to 1.4 ns of hold that the SRAM inputs need, so that each
+0.1 ns below the target adds about 0.1 ns of hold delay on each of some 700 SRAM inputs. The SRAM pins are also the
+earliest pins of clk_core, so the lead adds to its skew. The register pins reach about 0.6 ns past the bank
+registers' mean and the SRAM pins about 0.18 ns below their own (run clock_trunk_a), which puts clk_core's skew at
+1.5 ns when the lead is 0.72 ns. The tolerance of 0.12 ns keeps the lead between that bound and 0.48 ns.
+
+clk_res includes clk_core's insertion up to the divider and the divider's own clock-to-output. The result outputs are
+timed against the forwarded clock at ``res_clk``, whose path shares the divider and the bypass mux with the result
+registers, so only the result tree's own spread counts against the outputs. The two delay cells ahead of each result
+pad give 0.5 ns of hold at the fast corner, and the 0.3 ns of skew stays inside it. The sensor inputs have a minimum
+input delay of 0, so a capture register that is clocked 2.0 ns after the pin needs 2.0 ns of delay from the pad, and
+larger insertion would need hold buffers on all 21 inputs. An APB output spends the clock insertion, about 0.7 ns of
+clock-to-output and 4.7 ns in its pad at 10 pF (run closure_empty) out of its 12 ns, so 4.0 ns of insertion leaves
+about 2 ns at the slow corner. A register's clock-to-output and a tree's delay both grow with the clock edge, so the
+0.5 ns limit, about 6% of the core period, keeps both near their characterized values at each corner.
 
 Modes
 -----

@@ -15,6 +15,9 @@ closure_ae2      ae03c8d   the same; stopped after the final timing stage
 closure_ae3      058b344   the same
 ===============  ========  ===========================================================================================
 
+Commit 77fda0a of branch cts-alloc-path is not in the repository. It holds f5f124e with the pending file emptied as on
+main after run z. Main's merge b34daea has the same build content.
+
 So runs ae, ae2 and ae3 share closure_alloc2's clock tree, detailed route and ECO rounds 1 and 2, and differ only in
 the final ECO round (flow/eco_final.tcl and the configuration's Final ECO section).
 

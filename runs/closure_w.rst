@@ -5,10 +5,12 @@ Runs closure_v and closure_w each build the chip from an empty build folder in a
 (``THREADS=7``; the backend stages at eight threads, as the Makefile pins them), side by side on one machine.
 
 - closure_v: the flow of main at aa59993 (ECO of 3fd44f3: antenna diodes left out of the one-load count of the
-  SRAM-pin buffer, slews repaired with a 10% margin), with an empty pending file (commit 6ee615b on branch rc-v).
-  Its stages up to the detailed route have the inputs of run closure_t and gave its figures.
-- closure_w: the same, with the APB reset synchronizer moved to the APB slave's centre after global placement
-  (commit dab6f46, on main as 9f9eca5), on branch rc-w (a551abe).
+  SRAM-pin buffer, slews repaired with a 10% margin), with an empty pending file. It was built from commit a551abe of
+  branch rc-v, which is not in the repository and holds main's aa59993 with the pending file's electrical row taken
+  out. Its stages up to the detailed route have the inputs of run closure_t and gave its figures.
+- closure_w: the same, with the APB reset synchronizer moved to the APB slave's centre after global placement. It was
+  built from commit 6ee615b of branch rc-w, whose parent dab6f46 holds the move. Neither commit is in the repository.
+  Main's 9f9eca5 holds the same move, and 6ee615b is 9f9eca5 with the pending file's electrical row taken out.
 
 Both ran with ``SIGNOFF_FLAGS="--record --release"``, which the sign-off command refuses (``SIGNOFF ERROR: CI and
 releases compare figures with the record; write it in a run of your own``). The sign-off runs were therefore started

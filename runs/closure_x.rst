@@ -4,7 +4,8 @@ Closures x and y: a buffer at the clk_core pad and antenna buffers, with two way
 Run closure_x builds the chip with ``make signoff`` (``THREADS=7``; the backend stages at eight threads, as the
 Makefile pins them) in a clean clone whose build folder was a copy of run closure_w's: the stamps of synthesis to
 scan stitching matched, so the build started at the clock tree stage with run w's stitched database. Its flow is
-branch rc-x (commit 335b27c, pending file emptied), which is main's flow at 9741486:
+commit 335b27c of branch rc-x, which is not in the repository and holds main's flow at 9741486 with the pending file
+emptied:
 
 - Clock tree stage: a sg13g2_buf_16 beside the clk_core pad takes the pad's loads (commit ef2ec0d). The pad's input
   cell had driven the SRAM branch root 1,340 um away at 1.03 ns of slew (run w). With the buffer in place, the tap
@@ -12,11 +13,13 @@ branch rc-x (commit 335b27c, pending file emptied), which is main's flow at 9741
 - ECO route: a buffer in front of each gate pin that the antenna round leaves over the ratio (commit 9741486, see
   Antenna below).
 
-Run closure_y is run x's build from its detailed route on, with one more ECO change (branch rc-y, commits 4ce0d58 and
-97f6ff3; on main as 75b7a51 and ef7629b, kept on branch eco-root-move and taken out again by b8cc629): a routed SRAM
-lead short of its target by more than 0.12 ns moves the branch root onto the pad buffer's net before the delay cells
-set it. Its first start stopped in round 1 when the parasitic estimator crashed (signal 11) on a net estimated
-before any resizer change in the session; 97f6ff3 inserts the drive buffer first, and the second start ran.
+Run closure_y is run x's build from its detailed route on, with one more ECO change: a routed SRAM lead short of its
+target by more than 0.12 ns moves the branch root onto the pad buffer's net before the delay cells set it. It was
+built from branch rc-y, whose commits 4ce0d58 and 97f6ff3 add the change to 335b27c. Neither commit is in the
+repository. They hold main's 75b7a51 and ef7629b in turn, each with the pending file emptied, and main took the
+change out again with b8cc629 (it is kept on branch eco-root-move). Its first start stopped in round 1 when the
+parasitic estimator crashed (signal 11) on a net estimated before any resizer change in the session. The second
+commit (ef7629b on main) inserts the drive buffer first, and the second start ran.
 
 Run eco_x (round 1 of the ECO alone, on run w's detailed route) tried a Metal1 adjustment of the ECO's incremental
 global route (commit ef2ec0d, taken out by 6a81922), and then served as the test bed of the antenna buffers.

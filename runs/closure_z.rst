@@ -3,8 +3,9 @@ Closure z: a final ECO round on the extraction of round 2's route
 
 Run closure_z builds the chip with ``make signoff`` (``THREADS=7``; OpenROAD started at eight threads by the Makefile
 and set to seven by the configuration) in a clean clone of branch rc-z: commit 5b3c599, which is main's flow at
-e9ea312 with the pending file emptied. Its build folder started as a copy of run closure_x's, whose stamps matched up
-to ECO round 2, so make rebuilt from the extraction of round 2's route on:
+e9ea312 with the pending file emptied. That commit and its branch are not in the repository: main's e9ea312 holds the
+same flow, and main's 0adff43 empties the pending file in the same way. Its build folder started as a copy of run
+closure_x's, whose stamps matched up to ECO round 2, so make rebuilt from the extraction of round 2's route on:
 
 - Final ECO round (flow/eco_final.tcl, commit e9ea312): on the extraction of eco2.odb, slews, setup (to 0.05 ns on
   the flow's own timing) and hold are repaired twice over, without sg13g2_buf_1, and the changed nets are routed by
@@ -116,8 +117,9 @@ the same kind of session: the allocator's latest pin 3.335 ns, the picker's 3.24
 1.766 to 3.146 ns (the session leaves out the sensor link, event FIFO, APB slave, reset synchronizers, clock divider
 and result port) and the SRAM pins 1.976 to 2.560 ns, so 1.569 ns from the earliest to the latest pin, against 2.096
 ns on run x's detailed route (3.830 and 1.734 ns). On run x, the ECO and final stages moved the extremes to 3.855 and
-1.957 ns. The branch, with its pending file emptied (77fda0a), was started as run closure_alloc2 from that detailed
-route; it is not judged in this record.
+1.957 ns. The branch's commit 77fda0a (f5f124e with the pending file emptied), which is not in the repository and
+has the build content of main's merge b34daea, was started as run closure_alloc2 from that detailed route. It is not
+judged in this record.
 
 Release run
 -----------
@@ -130,4 +132,4 @@ on the same build and checkout, after signoff_z (``--release`` and ``--record`` 
 
 with ``release`` true in its report. The record check compares the sign-off figures with runs/signoff.csv as
 signoff_z wrote it. The kit's extra DRC rules were not run (the command's note: a release of over 10,000 cells).
-Commit 5b3c599 (branch rc-z) is release 1.0.
+Commit 5b3c599 (branch rc-z) is release 1.0. It is not in the repository; its flow is that of main's e9ea312.

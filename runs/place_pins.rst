@@ -42,7 +42,8 @@ place_banks_b: bank cells alone, with the APB reset synchronizer beside the APB 
 
 place_pins_a: drivers in front of the SRAM pins
   After global placement, a cell that drives one SRAM pin alone and lies more than 100 um from it is moved in front
-  of the pin, 2 um past the pin keep-out (place.tcl of branch closure-u, commit bcffd9c)::
+  of the pin, 2 um past the pin keep-out. This is flow/place.tcl of commit bcffd9c on branch closure-u, which also
+  drops the bank regions. That commit is not in the repository, and no commit on main holds its placement::
 
       place: 449 SRAM input drivers moved to their pins, 324 um away on average
 

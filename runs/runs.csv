@@ -44,26 +44,26 @@ closure_s_groute,2026-12-25,3b14168,global route (clock routes on Metal3 to Meta
 closure_r_final,2026-12-25,f86aacb+de956e1+1faaca5,final (ECO rounds of de956e1 and 1faaca5; clock balance with cloned gates in round 2; figures of signoff_r_part; clk_core skew 2.130 ns),-0.017,-,-0.081,47,8,-
 closure_s_final,2026-12-25,3b14168+4a25ebf+1faaca5,final (ECO rounds of 4a25ebf and 1faaca5; clock balance with cloned gates; figures of signoff_s_part; clk_core skew 1.639 ns),-0.310,-0.310,0.033,0,4,-
 place_banks_b,2026-12-25,45be7f6 with bank cells moved into their channels (not kept),place,-2.600,-245.87,-,-,-,-
-place_pins_a,2026-12-25,3b14168 with the placement of bcffd9c,place,0.230,0.0,-,-,-,-
-place_pins_a_groute,2026-12-25,3b14168 with the placement of bcffd9c,global route,-1.290,-2.02,-,0,-,-
+place_pins_a,2026-12-25,3b14168,place (place.tcl of bcffd9c of branch closure-u; that commit is not in the repository and no main commit holds it: 45be7f6 with the bank regions dropped and drivers of one SRAM pin moved in front of it),0.230,0.0,-,-,-,-
+place_pins_a_groute,2026-12-25,3b14168,global route (place.tcl of bcffd9c of branch closure-u; that commit is not in the repository and no main commit holds it),-1.290,-2.02,-,0,-,-
 closure_t_groute,2026-12-25,f097447,global route (same inputs and figures as closure_s),-0.250,-0.57,-,0,-,-
 closure_t_final,2026-12-26,f097447+45be7f6,final (ECO with 45be7f6: SRAM lead behind the branch root in every round; no routed balance; buffers in front of single SRAM pins; figures of signoff_t; clk_core skew 1.439 ns),0.229,0.0,0.044,0,6,960894
-closure_u_final,2026-12-26,32d900c,final (placement of closure-u: SRAM-pin drivers moved and APB reset synchronizer at the APB slave; ECO of 45be7f6; flow's own reports; clk_core skew 1.778 ns and clk_apb 0.007 ns; sign-off not finished at landing),0.000,0.0,-0.050,-,-,-
-closure_v_final,2026-12-26,6ee615b,final (flow of aa59993 with the ECO of 3fd44f3 on run t's placement; figures of signoff_vr; antenna 1 net; 7 slew misses; clk_core skew 1.543 ns; clk_apb 0.682 ns),0.017,0.0,-0.018,0,6,957301
-closure_w_groute,2026-12-26,a551abe,global route (APB reset synchronizer at the APB slave; -2.20 ns before its repair),-1.900,-3.66,-,0,-,-
-closure_w_final,2026-12-26,a551abe,final (ECO of 3fd44f3; figures of signoff_w; antenna 2 nets; 1 slew miss at the SRAM branch root's input; clk_core skew 1.897 ns; clk_apb 0.006 ns),0.153,0.0,0.045,0,6,955461
-cts_clone,2026-12-26,d30f44e,clock tree (run w's stitched database; the peak picker's clock gate cloned for the gate allocator's 174 registers; latest clk_core pin 3.882 ns estimated against 3.166 ns without the clone; not merged),-0.490,-0.84,-1.23,-,-,-
-eco_w2,2026-12-26,99c868b,ECO round 2 on run w's round 1 (buffer in front of the SRAM branch root; three antenna rounds; sign-off antenna and electrical and slack only: antenna 1 net; 3 slew pins; hold -0.112 ns at fast; not merged),-,-,-0.112,-,12,-
+closure_u_final,2026-12-26,45be7f6,final (built from 32d900c of branch closure-u; not in the repository and on no main commit: 45be7f6 with the bank regions dropped and SRAM-pin drivers and the APB reset synchronizer moved in placement (the synchronizer to the APB slave); flow's own reports; clk_core skew 1.778 ns and clk_apb 0.007 ns; sign-off not finished at landing),0.000,0.0,-0.050,-,-,-
+closure_v_final,2026-12-26,aa59993,final (built from a551abe of branch rc-v; not in the repository: aa59993 with signoff/pending emptied; ECO of 3fd44f3 on run t's placement; figures of signoff_vr; antenna 1 net; 7 slew misses; clk_core skew 1.543 ns; clk_apb 0.682 ns),0.017,0.0,-0.018,0,6,957301
+closure_w_groute,2026-12-26,9f9eca5,global route (built from 6ee615b of branch rc-w; not in the repository: 9f9eca5 with signoff/pending emptied; APB reset synchronizer at the APB slave; -2.20 ns before its repair),-1.900,-3.66,-,0,-,-
+closure_w_final,2026-12-26,9f9eca5,final (built from 6ee615b of branch rc-w; not in the repository: 9f9eca5 with signoff/pending emptied; ECO of 3fd44f3; figures of signoff_w; antenna 2 nets; 1 slew miss at the SRAM branch root's input; clk_core skew 1.897 ns; clk_apb 0.006 ns),0.153,0.0,0.045,0,6,955461
+cts_clone,2026-12-26,c2858e0,clock tree (built from d30f44e of branch gate-clone; not in the repository and on no main commit: c2858e0 with the clock gate clone in flow/cts.tcl and flow/config.tcl; run w's stitched database; the peak picker's clock gate cloned for the gate allocator's 174 registers; latest clk_core pin 3.882 ns estimated against 3.166 ns without the clone; not merged),-0.490,-0.84,-1.23,-,-,-
+eco_w2,2026-12-26,9f9eca5,ECO round 2 on run w's round 1 (built from 99c868b of branch eco-root; not in the repository and on no main commit: 9f9eca5 with a buffer in front of the SRAM branch root in flow/eco.tcl and flow/config.tcl; three antenna rounds; sign-off antenna and electrical and slack only: antenna 1 net; 3 slew pins; hold -0.112 ns at fast; not merged),-,-,-0.112,-,12,-
 gate_place,2026-12-26,-,clock tree (every clock gate over 100 um from its loads' centre moved there after global placement; flow not committed; the tree builder moved the gates again and the latest clk_core pin stayed at 3.166 ns estimated),-,-,-,-,-,-
 eco_x,2026-12-26,ef2ec0d,ECO round 1 alone on run w's detailed route (Metal1 adjustment 0.9 of the ECO's incremental global route: 68 antenna nets after the route against 64 and 4 after the antenna round against 5; taken out by 6a81922; then the antenna buffers of 9741486 on its result: 4 pins to 0),-,-,-,-,3,-
-closure_x_final,2026-12-26,335b27c,final (buffer beside the clk_core pad; antenna buffers; figures of signoff_x; slew 12 pins at slow; clk_core skew 1.898 ns; antenna 0),-0.004,-0.004,-0.018,0,-,956746
-closure_y_final,2026-12-26,97f6ff3,final (run x's detailed route; the ECO moves the SRAM branch root onto the pad buffer's net: lead 0.604 ns; figures of signoff_y; slew 15 pins at slow with the root's input at 1.216 ns; not merged),-0.079,-0.087,-,0,-,-
+closure_x_final,2026-12-26,9741486,final (built from 335b27c of branch rc-x; not in the repository: 9741486 with signoff/pending emptied; buffer beside the clk_core pad; antenna buffers; figures of signoff_x; slew 12 pins at slow; clk_core skew 1.898 ns; antenna 0),-0.004,-0.004,-0.018,0,-,956746
+closure_y_final,2026-12-26,ef7629b,final (built from 97f6ff3 of branch rc-y; not in the repository: ef7629b with signoff/pending emptied; run x's detailed route; the ECO moves the SRAM branch root onto the pad buffer's net: lead 0.604 ns; figures of signoff_y; slew 15 pins at slow with the root's input at 1.216 ns; not merged),-0.079,-0.087,-,0,-,-
 cts_alloc,2026-12-26,1b66be1,clock tree and global route (run x's stitched database; the gate allocator's leaves fed from the picker's clock gate by a buffered path of their own; largest guide excess on the picker's tree 59 um against 1344 um on run x; not merged),-,-,-,-,-,-
 closure_alloc,2026-12-26,1b66be1,detailed route (make signoff in a clone of branch cts-alloc-path; stopped in ECO round 1; allocator's latest clock pin 4.024 ns extracted against 3.830 ns on run x's route: one leaf 620 um from its fanout buffer; not merged),-,-,-,-,-,-
-closure_z_final,2026-12-26,5b3c599,final (run x's build from ECO round 2; final ECO round on round 2's extraction: 31 hold buffers and 2 repeaters resized; figures of signoff_z: SIGNOFF PASS; clk_core skew 1.896 ns),0.131,0,0.093,0,-,957279
-release_z,2026-12-26,5b3c599,release (signoff run --release on closure_z's build: SIGNOFF PASS; 30 passed; release 1.0),0.131,0,0.093,0,-,957279
+closure_z_final,2026-12-26,e9ea312,final (built from 5b3c599 of branch rc-z; not in the repository: e9ea312 with signoff/pending emptied; run x's build from ECO round 2; final ECO round on round 2's extraction: 31 hold buffers and 2 repeaters resized; figures of signoff_z: SIGNOFF PASS; clk_core skew 1.896 ns),0.131,0,0.093,0,-,957279
+release_z,2026-12-26,e9ea312,release (built from 5b3c599 of branch rc-z; not in the repository: e9ea312 with signoff/pending emptied; signoff run --release on closure_z's build: SIGNOFF PASS; 30 passed; release 1.0),0.131,0,0.093,0,-,957279
 alloc_route,2026-12-26,f5f124e,detailed route (clock tree to detailed route of branch cts-alloc-path's second commit on run x's stitched database: allocator's leaves west of the gate grouped by x; allocator's latest clock pin 3.335 ns extracted; 1.569 ns from earliest to latest counted pin against 2.096 ns on run x's route),-,-,-,-,-,-
-closure_alloc2,2026-12-26,77fda0a,sign-off (branch cts-alloc-path from run alloc_route's detailed route; stopped in sign-off before drc and lvs; setup -0.032 ns on fine_bank[7] B_DIN[13] behind a surplus hold buffer; clk_macro_leaf_12/A 1.022 ns of slew; clk_core skew 1.368 ns by hand),-0.032,-0.032,-,0,-,-
+closure_alloc2,2026-12-26,b34daea,sign-off (built from 77fda0a of branch cts-alloc-path; not in the repository: f5f124e with signoff/pending emptied as in main's merge b34daea; run alloc_route's detailed route; stopped in sign-off before drc and lvs; setup -0.032 ns on fine_bank[7] B_DIN[13] behind a surplus hold buffer; clk_macro_leaf_12/A 1.022 ns of slew; clk_core skew 1.368 ns by hand),-0.032,-0.032,-,0,-,-
 closure_ae,2026-12-26,d382fa4,final (closure_alloc2's build from ECO round 2; final round without pin swaps and with the SRAM split buffer upsized; figures of signoff_ae: SIGNOFF PASS; clk_core skew 1.530 ns: own clock report fails),0.212,0,0.093,0,-,957060
 closure_ae2,2026-12-26,ae03c8d,final (as closure_ae with a second sg13g2_buf_8 for the far leaves and hold buffers stepped down on the extraction; flow's own setup +0.043 ns; clk_core skew 1.453 ns by hand; clk_macro_leaf_12/A 1.072 ns of slew; stopped before sign-off),0.043,0,-,0,-,-
 closure_ae3_final,2026-12-27,058b344,final (as closure_ae2 with the far leaves' buffer a sg13g2_buf_16; figures of signoff_ae3: SIGNOFF PASS; every own script of make signoff passes: clk_core skew 1.445 ns),0.209,0,0.057,0,-,957027
