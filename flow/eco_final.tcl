@@ -225,10 +225,22 @@ proc repair_clock_slews {} {
     if {[llength $over] < [llength $loads]} {
       set count    [incr ::clock_far_count]
       set cell     [lindex $::clock_buffers [expr {min($index + 1, [llength $::clock_buffers] - 1)}]]
+      # Where the driver's input net is already at the fanout limit, the
+      # second buffer takes its input from the driver's own net instead, a
+      # stage later: on run closure_rel12 the gate map channel's spine net
+      # read 0.88 ns at its two eastern rib buffers, and its input net, the
+      # spine net of the channel below, drove eight loads
+      set input_net [[$inst findITerm A] getNet]
+      set input_loads [llength [lmap iterm [$input_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+      set place "beside"
+      if {$input_loads >= $::clock_cluster_size} {
+        set input_net $net
+        set place "behind"
+      }
       set clone    [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] clk_far_$count]
       set far_net  [odb::dbNet_create $::block clk_far_${count}_net]
       $far_net setSigType CLOCK
-      [$clone findITerm A] connect [[$inst findITerm A] getNet]
+      [$clone findITerm A] connect $input_net
       [$clone findITerm X] connect $far_net
       foreach load $over {
         set iterm [lindex $load 0]
@@ -237,7 +249,7 @@ proc repair_clock_slews {} {
       }
       $clone setLocation {*}[$inst getLocation]
       $clone setPlacementStatus PLACED
-      puts "eco final: clock net [plain_name $net]: [llength $over] of [llength $loads] loads over the slew figure moved to clk_far_$count ($cell, beside $master): $names"
+      puts "eco final: clock net [plain_name $net]: [llength $over] of [llength $loads] loads over the slew figure moved to clk_far_$count ($cell, $place $master): $names"
       incr split
     } else {
       puts "eco final: clock net [plain_name $net] left: every load over the slew figure: $names"
@@ -267,6 +279,11 @@ proc recover_hold_buffers {} {
   foreach inst [$::block getInsts] {
     set master [[$inst getMaster] getName]
     if {[lsearch -exact [lrange $::final_eco_hold_ladder 0 end-1] $master] < 0} {
+      continue
+    }
+    # The trunk's delay cells level the clock taps and are no hold buffers
+    set output_net [[$inst findITerm X] getNet]
+    if {$output_net eq "NULL" || [$output_net getSigType] eq "CLOCK"} {
       continue
     }
     set output [get_pins [string map {[ \\[ ] \\]} [plain_name $inst]]/X]
