@@ -11,8 +11,9 @@ Findings
 The architecture was reviewed before any design work by working concrete cases through it and recomputing its budgets,
 and the later changes to the architecture were reviewed in the same way. Every fault that could be shown with a failing
 case was fixed in the architecture. The table gives each finding with its severity, the fix and the testbench run
-(``+test=NAME``) or check that covers it. Rows 12 and 13 come from the second review, rows 15 to 19 from the
-first full sign-off, row 20 from run s, row 21 from run t and rows 22 and 23 from runs w and x.
+(``+test=NAME``) or check that covers it. Rows 12 and 13 come from the second review, rows 15 to 19 from the first full
+sign-off, row 20 from run s, row 21 from run t, rows 22 and 23 from runs w and x, and rows 26 to 28 from the review of
+the clock trunk plan of release 1.2.
 
 ===  ==========================================  ========  ========================================  ======================
 No.  Failing case                                Severity  Fix                                       Covered by
@@ -168,6 +169,30 @@ No.  Failing case                                Severity  Fix                  
      and two of its nets left the channel north            of slew onto a larger second buffer and   runs/closure_ae.rst
      of the core edge and came back (2.0 mm for            steps hold buffers down where their hold
      about 370 um).                                        slack allows.
+26   The SRAM branch lead was set once at the    serious   The SRAM branch has a trunk tap of its    closure_rel12 (clock
+     clock tree stage on placement estimates,              own with delay cells, and the first       report and ECO round
+     and routed leads have read 0.467 ns (run              routed ECO round moves the branch root's  1's lead line)
+     closure_x), 0.45 ns (run clock_trunk_a)               input to the trunk net whose arrival
+     and 0.884 ns (run closure_w) against 0.6              brings the lead nearest its target,
+     ns. On the trunk a lead of 0.884 ns takes             earlier or later (flow/eco.tcl). The
+     clk_core's skew to about 1.66 ns, and one             clock report fails where the lead is
+     of 0.45 ns adds about 0.15 ns of hold                 outside 0.6 +- 0.12 ns.
+     padding on some 700 SRAM inputs.
+27   A clock-path slew limit of 0.5 ns had no    serious   The SRAM branch is built with a buffer    closure_rel12 (clock
+     routed repair: on run closure_alloc2 a                per channel and per column side, so that  report of every mode
+     split buffer of the SRAM branch read 0.745            no branch net but the root's leaves its   and corner, split
+     to 0.956 ns at its far leaves (0.66 pF of             channel. The last ECO round splits a      count)
+     routed wire), and clock nets beside the               clock net's loads over 0.45 ns to a
+     gate map routed 1,943 to 2,246 um for 292             second buffer beside the driver and
+     to 500 um of pins.                                    never uses a larger driver
+                                                           (flow/eco_final.tcl).
+28   A clock-path limit for every clock covers   serious   The limit holds from the clock pads'      closure_rel12 (clock
+     the res_clk output pad, which drives the              core-side outputs to every clock pin and  report names the pad
+     10 pF board load with 3.748 ns of slew at             to the res_clk pad's core-side input.     pins), signoff_rel12
+     the slow corner. No output pad of the kit             The pad's outside pin keeps the board-    electrical
+     reaches 0.5 ns at that load.                          load exception of the other output pads,
+                                                           with its slew at 10 pF as the written
+                                                           reason.
 ===  ==========================================  ========  ========================================  ======================
 
 ===================

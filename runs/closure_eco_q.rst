@@ -128,8 +128,8 @@ Not run or not checked
   scripts, then `signoff run` and the IR map), each by its own make target.
 - The pending rows of routing, antenna, drc and lvs were removed after the run. `signoff run --only antenna,slack`
   was run again on the database with the new pending file (signoff_q_pending); routing, drc and lvs were not.
-- The IR map of run q (runs/ir_map.png) is the "after" map on the final database. The "before" and "after" maps of
-  the IR ECO alone were made on run p's database (runs/ir_hotspot.rst).
+- The IR map of run q (runs/ir_map.png, since replaced by run closure_rel12's) was the "after" map on the final
+  database. The "before" and "after" maps of the IR ECO alone were made on run p's database (runs/ir_hotspot.rst).
 - Round 2 wrote its database as final.odb under the rule of commit e8b270a, and it was renamed eco2.odb when the
   final fixes and the IR ECO were added behind it (commits 9826b7a to 234c00e); the stamps of every earlier stage
   were checked to be unchanged.

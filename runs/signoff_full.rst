@@ -111,4 +111,4 @@ Findings and what followed
   keeping flip-flop names (splitnets, rename before dfflibmap) is the next
   step. equiv and gatesim pass on the same netlist.
 - Power: virus_events (82.3 mW) is the worse virus, and is now the [power]
-  workload. runs/ir_map.png is its VDD map.
+  workload. runs/ir_map.png was its VDD map (since replaced by run closure_rel12's).
