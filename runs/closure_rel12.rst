@@ -35,6 +35,10 @@ corner every clock network pin is under 0.5 ns (0.351 ns worst, at the register 
 mux), the lead reads 0.601 ns and clk_core's skew 0.902 ns. The global route has no overflow and -0.15 ns of setup
 after its repair (-1.61 ns before it, and -0.78 ns after it on run clock_trunk_a).
 
+The specification's clock distribution section now states this plan and derives each target from the budget that
+it serves. The history of the fixes tried on the tree builder's own top levels, which that section used to tell, is
+in the records of runs closure_s, closure_t, closure_w, closure_x, closure_z and closure_ae.
+
 Two causes found on the way
 ---------------------------
 
@@ -115,4 +119,61 @@ cell area (flow/hold_share.py), utilization 59.2% in both.
 Sign-off
 --------
 
-Not yet recorded.
+signoff_rel12 is the sign-off run of ``make signoff`` with ``--record``, which ended at 15:24 UTC. It prints::
+
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS alabama_ldp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures: setup +0.307 ns (fine_bank[2]'s modify_addr[0] to its SRAM's B_DIN[6], func at slow), hold +0.089 ns
+(sns_data[8] to the sensor link's data_q[8], at fast in every mode), clock pin slew 79.9 ps at typical, 77.59 mW on
+virus_events, VDD 0.240% and VSS 0.184% of static drop, 955,581 um2 of cells, 0 router and DRC markers. runs/
+signoff_rel12_paths.rst holds the worst setup and hold path of each mode, stage by stage. make then ran every own
+script on the same build and exited 0 at 15:43 UTC (5.1 hours from the empty folder)::
+
+    route_opens: 51729 signal nets, 0 without wires
+    SCAN PASS: 1033 shift cycles
+    BIST PASS
+    HOLD SHARE PASS
+    UTILIZATION PASS
+    FOURSTATE PASS
+    FLOORPLAN CHECK PASSED
+
+The clock report met every target in each of its nine sessions (func, mbist and shift at the slow, typical and fast
+corners). Its worst clock network pin is wire25594/A, the first repeater of the register tree below the clk_core
+feed, at 0.364 ns at the slow corner in every mode.
+
+ir_before is ``signoff run --only power,ir,slack`` on the build's fixed.odb (the database ahead of flow/ir_eco.tcl),
+read by ``make ir-maps``: VDD 0.311% and VSS 0.199% at the virus power, setup +0.311 ns at slow and hold +0.089 ns at
+fast. The IR ECO therefore takes VDD's worst drop from 3.73 to 2.88 mV and costs 4 ps of setup.
+
+=====================================  ===============  ===============  ==========
+Figure                                 Before IR ECO    Final            Bar
+=====================================  ===============  ===============  ==========
+VDD, virus power                       0.311%           0.240%           1.6%
+VSS, virus power                       0.199%           0.184%           1.6%
+VDD, 1.25 times the virus power        0.388%           0.300%           2%
+VSS, 1.25 times the virus power        0.248%           0.231%           2%
+Setup WNS at slow (ns)                 +0.311           +0.307           0
+Hold WNS at fast (ns)                  +0.089           +0.089           0
+=====================================  ===============  ===============  ==========
+
+Release run
+-----------
+
+release_rel12 is ``signoff run signoff/alabama_ldp.toml --release -D build=build/alabama_ldp -j 6 --out
+build/release_rel12`` on the same build, started once signoff_rel12 had written runs/signoff.csv (15:24 to 16:08
+UTC). Its record check compares the figures with that file. It prints::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS alabama_ldp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with ``release`` true in its report. The kit's extra DRC rules were not run (sign-off leaves them out of a release of
+over 10,000 cells). Release 1.2 is commit d6c835e.
+
+Not run or not checked
+----------------------
+
+- A run of d6c835e from an empty build folder (see the first paragraph).
+- The routed move of the SRAM branch root on a build (the lead was within its tolerance), and the guard for a full
+  input net in the final ECO round's split (it did not act).
+- The kit's extra DRC rules, which sign-off leaves out at this size.

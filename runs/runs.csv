@@ -70,3 +70,9 @@ closure_ae3_final,2026-12-27,058b344,final (as closure_ae2 with the far leaves' 
 release_ae3,2026-12-27,058b344,release (signoff run --release on closure_ae3's build: SIGNOFF PASS; 30 passed; release 1.1),0.209,0,0.057,0,-,957027
 clock_trunk_a,2026-12-27,038ff19,final (branch clock-trunk from closure_ae3's stitched database: buffered clk_core trunk with 29 taps; flow's own routed timing of mode func; every clock target met; clk_core skew 1.224 ns; signoff_trunk without --record: every check but record passed (setup +0.210 ns; hold +0.089 ns)),0.086,0,0.081,0,-,959242
 closure_empty,2026-12-27,6a517b8,sign-off (make signoff from an empty build folder in a clean clone; figures of signoff_empty: SIGNOFF PASS; databases byte for byte those of closure_ae3),0.209,0,0.057,0,-,957027
+closure_rel12_cts,2026-12-27,cba6a7c,clock tree (make signoff from an empty build folder in a clean clone; trunk with 29 taps and 57 delay cells; SRAM tap with one delay cell; placement estimates: lead 0.601 ns; clk_core skew 0.902 ns; worst clock network pin 0.351 ns),-0.92,-4.71,-,-,-,933188
+closure_rel12_groute,2026-12-27,cba6a7c,global route (after its setup repair),-0.15,-0.37,-,0,-,-
+closure_rel12_route,2026-12-27,cba6a7c,detailed route (flow's timing of func on the extraction with both corners; clock report: lead 0.588 ns; clk_core skew 1.380 ns; clk_trunk_c3_x2365_mid/A 0.877 ns over the 0.5 ns clock-path limit),-1.36,-5.30,-,0,3,-
+closure_rel12_final,2026-12-27,d6c835e,final (clone fast-forwarded from cba6a7c during ECO round 1; one clock net split by the final ECO round; figures of signoff_rel12: SIGNOFF PASS; every own script of make signoff passes: clk_core skew 1.050 ns; lead 0.591 ns; worst clock network pin 0.364 ns),0.307,0,0.089,0,0,955581
+ir_before,2026-12-27,d6c835e,power ir and slack (signoff run --only power;ir;slack on closure_rel12's fixed.odb ahead of the IR ECO: VDD 0.311%; VSS 0.199%),0.311,0,0.089,-,-,-
+release_rel12,2026-12-27,d6c835e,release (signoff run --release on closure_rel12's build: SIGNOFF PASS; 30 passed; release 1.2),0.307,0,0.089,0,0,955581

@@ -4,50 +4,50 @@ Alabama-LDP is a range-gated code accumulator for long-range coded SPAD lidar. I
 histograms the photon events of each scan line into twelve 512x32 banks, and during the scanner flyback correlates every
 histogram with the transmitted code, picks and interpolates the peaks, sends depths on an 8-bit result port and hands the
 64 fine gates of the next frame to the strongest coarse candidates. It is a full chip in IHP SG13G2: a 92-pad ring, a
-117.5 MHz core, 13 SRAM macros and about 38,600 instances (26 correlator lanes).
+117.5 MHz core, 13 SRAM macros and 38,601 instances at the synthesis of run closure_rel12 (26 correlator lanes).
 
 ![Routed chip](runs/final_chip.png)
 
-The picture is the final database of run closure_empty: `make signoff` from an empty build folder in a clean clone of
-commit 6a517b8 (main), which rebuilt the chip from synthesis to GDS, ran sign-off and every own script in one go. Its
-databases are byte for byte those of run closure_ae3 (commit 058b344, release 1.1; the commits between change records
-only), from the clock tree to the final database, so the figures below hold for both (see runs/closure_empty.rst).
+The picture is the final database of run closure_rel12, the build of **release 1.2** (commit d6c835e): `make signoff`
+from an empty build folder in a clean clone of main at cba6a7c, fast-forwarded to d6c835e during ECO round 1. The only
+build change between the two commits is flow/eco_final.tcl, which the final ECO round reads first, so every earlier
+stage has the same inputs at both (runs/closure_rel12.rst). clk_core reaches its registers through a buffered trunk
+down the column gap with 29 taps, and its 25 SRAM clock pins through a branch on a trunk tap of its own.
 
 ## Targets and results
 
-The chip is **signed off**: signoff_empty, the full sign-off run of run closure_empty (`make signoff` in a clean clone
-of 6a517b8 with an empty build folder; recorded in runs/signoff.csv, which it rewrote unchanged), ends SIGNOFF PASS with
-every check passed, and `make signoff` ran all the project's own scripts on the same build and **exits 0**: the clock
-report meets every clock target of the specification, clk_core's skew included (1.445 ns against 1.5 ns). signoff_ae3
-(run closure_ae3, 058b344, from a seeded build folder) read the same figures, and its release run release_ae3 ends
-SIGNOFF PASS (30 passed, the record check among them): this is **release 1.1**, commit 058b344 (tag release-1.1). The
-table gives each target with its measured figure and the run that made it; run closure_z (release 1.0, 5b3c599,
-runs/closure_z.rst) is the one before.
+The chip is **signed off**: signoff_rel12, the sign-off run of closure_rel12's build (recorded in runs/signoff.csv),
+ends SIGNOFF PASS with every check passed, `make signoff` ran every own script on the same build and exits 0, and the
+release run release_rel12 on that build ends SIGNOFF PASS. The table gives each target with its figure and run, all
+at commit d6c835e. Release 1.1 (commit 058b344, runs closure_ae3 and closure_empty) had the tree builder's own top
+levels, with clk_core's skew at 1.445 ns.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, func and mbist | WNS >= 0 | +0.209 ns (u_apb_slave reg_addr[2] to u_reg_file reg_rdata[4]); shift +1.830 ns; run z +0.131 ns | signoff_empty |
-| Hold, every mode and corner | >= 0 | +0.057 ns at fast in every mode (u_gate_map test_data[1] to the gate map SRAM); +0.312 ns at slow; run z +0.093 ns | signoff_empty |
-| Recovery and removal | >= 0 | met (removal +0.172 ns at fast) | signoff_empty |
-| Clock pin slew, typical corner; port-register skew | <= 150 ps; sign-off's bars | met: every item of the clocks check passes (114.8 ps worst at typical) | signoff_empty |
-| Clock insertion and skew, slow corner (specification's targets) | clk_core 5.0 and 1.5 ns, clk_res 7.0 and 0.3 ns, clk_sns 2.0 and 0.3 ns, clk_apb 4.0 and 0.6 ns | met: clk_core 3.35 ns and 1.445 ns (earliest pin fine_bank[4]'s SRAM at 1.907 ns; run z 1.896 ns); clk_res 4.79 and 0.168 ns; clk_sns 1.00 and 0.020 ns; clk_apb 1.48 and 0.006 ns | closure_empty (flow/clock_report.tcl) |
-| Flyback readout | <= 30,000 cycles | 28,812 cycles | signoff_empty bench |
-| Lost events at full link rate | 0 | 0 | signoff_empty bench |
-| Static IR drop per rail at the virus power | <= 1.6% | VDD 0.223% (2.67 mV), VSS 0.209% (2.51 mV) at virus_events (78.11 mW), after the TopMetal2 ECO; 0.279% and 0.261% at 1.25 times the virus power against 2%; on run p's database the ECO took VDD from 0.296% to 0.214% | signoff_empty, runs/ir_hotspot.rst |
-| Slew, capacitance, fanout | none over the limits | none in any mode or corner (run closure_alloc2: the SRAM branch leaf clk_macro_leaf_12/A at 1.022 ns) | signoff_empty |
-| Antenna | none | met | signoff_empty |
-| Hold buffers | < 10% of cell area | 3.04% (1,799 buffers) | closure_empty final (flow/hold_share.py) |
-| Core utilization | 53% at the floorplan | 53.0% floorplan, 56.8% placed, 59.2% final | closure_empty (flow/utilization.py) |
-| Instances | about 31,000 | 38,601 at synthesis (38,496 standard cells without buffers and ties, 13 macros, 92 pads) | closure_rtl_k |
-| Die | at most 8,211,300 um2 | 3,020 x 2,700 um = 8,154,000 um2 | signoff_empty |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20, 3 more proved equivalent (survivors 29, 96, 102, 107, 108 in tests/cases/README.rst) | signoff_empty |
-| Coverage | 90% lines and branches | 99.2% lines (1,309 of 1,320), 98.4% branches (569 of 578) | signoff_empty |
-| Router markers, shorts | none | 0 shorts, 0 rule violations, 0 of 51,924 signal nets open in sign-off's routing check | signoff_empty |
-| Signal nets without wires | none | 0 of 51,852 (flow/route_opens.py) | closure_empty |
-| Global route overflow | 0 | 0 gcells | closure_empty (the global route of alloc_route, closure_alloc2 and closure_ae3) |
-| DRC | clean | clean, density included (the kit's extra rules not run, as sign-off decides at this size) | signoff_empty |
-| RTL against the final netlist, equivalence, LVS | pass, pass, clean | pass, pass, clean (194,815 instances, 52,312 nets, 72 ports compared) | signoff_empty |
-| Scan shift, memory BIST on the final netlist | pass | SCAN PASS (1,033 shift cycles), BIST PASS (all 13 macros), FOURSTATE PASS | closure_empty |
+| Setup, slow corner | WNS >= 0 | +0.307 ns in func and mbist (fine_bank[2]'s modify_addr[0] to its SRAM's B_DIN[6]); shift +1.933 ns; release 1.1 +0.209 ns | signoff_rel12 |
+| Hold, every mode and corner | >= 0 | +0.089 ns at fast in every mode (sns_data[8] to the sensor link's data_q[8]); +0.246 ns at slow; release 1.1 +0.057 ns | signoff_rel12 |
+| Recovery and removal | >= 0 | met (recovery +1.933 ns, removal +0.280 ns at fast) | signoff_rel12 |
+| Clock pin slew, typical corner; port-register skew | <= 150 ps; sign-off's bars | met: every item of the clocks check passes (79.9 ps worst at typical) | signoff_rel12 |
+| Clock insertion and skew, slow corner (specification's targets) | clk_core 5.0 and 1.5 ns, clk_res 7.0 and 0.3 ns, clk_sns 2.0 and 0.3 ns, clk_apb 4.0 and 0.6 ns | met: clk_core 3.874 and 1.050 ns; clk_res 5.633 and 0.170 ns; clk_sns 1.010 and 0.022 ns; clk_apb 1.764 and 0.006 ns | closure_rel12 (flow/clock_report.tcl) |
+| SRAM clock lead, slow corner | 0.6 +- 0.12 ns | 0.591 ns | closure_rel12 (flow/clock_report.tcl) |
+| Clock-path slew, every pin of the clock network, every mode and corner | <= 0.5 ns | 0.364 ns worst (wire25594/A at slow); the res_clk pad's outside pin drives the board load (3.748 ns) and is excepted | closure_rel12 (flow/clock_report.tcl) |
+| Flyback readout | <= 30,000 cycles | 28,812 cycles | signoff_rel12 bench |
+| Lost events at full link rate | 0 | 0 | signoff_rel12 bench |
+| Static IR drop per rail at the virus power | <= 1.6% | VDD 0.240% (2.88 mV), VSS 0.184% (2.21 mV) at virus_events (77.59 mW), after the TopMetal2 ECO; 0.300% and 0.231% at 1.25 times the virus power against 2%; before the ECO VDD 0.311% and VSS 0.199% (runs/ir_hotspot.png, runs/ir_map.png) | signoff_rel12, ir_before |
+| Slew, capacitance, fanout | none over the limits | none in any mode or corner | signoff_rel12 |
+| Antenna | none | met | signoff_rel12 |
+| Hold buffers | < 10% of cell area | 2.74% (1,619 cells, trunk delay cells included) | closure_rel12 final (flow/hold_share.py) |
+| Core utilization | 53% at the floorplan | 53.0% floorplan, 56.8% placed, 59.2% final | closure_rel12 (flow/utilization.py) |
+| Instances | about 31,000 | 38,601 at synthesis (38,496 standard cells without buffers and ties, 13 macros, 92 pads) | closure_rel12 |
+| Die | at most 8,211,300 um2 | 3,020 x 2,700 um = 8,154,000 um2 | signoff_rel12 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20, 3 more proved equivalent (survivors 29, 96, 102, 107, 108 in tests/cases/README.rst) | signoff_rel12 |
+| Coverage | 90% lines and branches | 99.2% lines, 98.4% branches | signoff_rel12 |
+| Router markers, shorts | none | 0 shorts, 0 rule violations, 0 of 51,801 signal nets open in sign-off's routing check | signoff_rel12 |
+| Signal nets without wires | none | 0 of 51,729 (flow/route_opens.py) | closure_rel12 |
+| Global route overflow | 0 | 0 gcells | closure_rel12 |
+| DRC | clean | clean, density included (the kit's extra rules not run, as sign-off decides at this size) | signoff_rel12 |
+| RTL against the final netlist, equivalence, LVS | pass, pass, clean | pass, pass (7,752 registers), clean | signoff_rel12 |
+| Scan shift, memory BIST on the final netlist | pass | SCAN PASS (1,033 shift cycles), BIST PASS (all 13 macros), FOURSTATE PASS | closure_rel12 |
 
 Core rectangle (fixed at the RTL freeze): 2,346.72 um x 2,026.08 um, lower left at (336.48, 336.42) um. Die:
 3,020 um x 2,700 um.
@@ -75,7 +75,7 @@ the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make floorplan`, `make scan`, `make pdn` | die, pad ring, macros, scan flops, power grid |
 | `make place` | `build/alabama_ldp/placed.odb`, placed timing reports, picture |
 | `make stitch` | eight scan chains, `stitch.odb`, `chains.rpt` |
-| `make cts` | clock trees with the early SRAM branch, hold repair |
+| `make cts` | clk_core trunk with its taps and the SRAM branch on a tap of its own, the other clock trees, hold repair |
 | `make groute` | macro detours, global route, setup repair on the routes, antenna diodes, fill |
 | `make route` | detailed route (`route.odb`), two ECO rounds on the extracted routes (`eco1.odb`, `eco2.odb`), a final ECO round on round 2's extraction for what still misses (`eco3.odb`, flow/eco_final.tcl), final fixes and the top-metal IR ECO (`final.odb`), routed timing reports |
 | `make gds`, `make signoff` | GDS with seal ring (held to the die by `flow/seal_check.py`), the kit's metal fill and own Activ, GatPoly and metal fill (`flow/fill_feol.py`); the sign-off run (recorded in runs/signoff.csv) and the project's own scripts, clock targets included |
@@ -83,6 +83,7 @@ the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make floorplan-check`, `make stitch-check` | floorplan, pin-side, macro and chain targets |
 | `make fourstate`, `make scan-sim`, `make bist-sim` | four-state reset simulation, scan shift, memory BIST on a netlist |
 | `make model` | Murphi models of the bank pipeline and the phase handoff (outside CI) |
+| `make ir-maps`, `make worst-paths` | IR maps before and after the IR ECO (runs/ir_hotspot.png, runs/ir_map.png) and the worst sign-off paths of each mode (runs/), after `make signoff` |
 
 `openroad -python -exit flow/macro_crossings.py DATABASE` counts the nets that must pass a macro.
 `signoff run signoff/alabama_ldp.toml -D build=FOLDER` runs sign-off on another build folder, and `-D virus=virus_readout`
@@ -95,61 +96,36 @@ Each stage saves a database under `build/alabama_ldp/` and reruns only when the 
 RTL freeze: the RTL of commit 4fd9946 (rtl/ unchanged since) is frozen, with the core rectangle and die above. Later RTL
 changes need a reason from a report, a review or a failing test.
 
-Closed: specification and interface (doc/), reference model and cases, protocol models, the whole RTL at full size,
-the testbench with twelve runs (reset runs from a random start, a check on records that wait on rec_ready), constraints
-by mode, the whole flow to GDS with the ECO as a scripted stage, scan stitching, coverage and mutants in CI, the
-hand-off views (`make views`, doc/pads.rst, doc/integration.rst), and these classes of the earlier sign-offs: the rtl
-check, the seal ring clear of the corner pads, the Metal1 and N-well spacing along the macro edges, the TopVia2 arrays
-of the grid, every density rule, the shift-mode hold at the chain heads and the port-register skew, routed reports on
-the extracted parasitics per corner, clock pin slew, the result port's output hold and the global route by FastRoute
-over blocked macros. Run closure_eco_q (signoff_q) added, all passing in sign-off: hold in every mode and corner, no
-short (pad straps clear of the other net's stripes, via stacks under router shorts removed), no antenna net, drc and
-lvs clean on the new GDS, ir after the TopMetal2 ECO, mutants at 29 of 30 with a stuck cell planted in the bank
-model, and the scan shift and BIST simulations on the final netlist. Run closure_s (signoff_s) added clock routes on Metal3 to Metal5 (no global-route overflow) and the SRAM
-views read with their pin limits. Run closure_t (signoff_t) keeps all of these and adds: `make signoff` from an empty
-build folder in a clean clone with every own script run by make; setup met in every mode and corner (+0.229 ns);
-the clk_core skew target met (1.439 ns against 1.5 ns) with the SRAM lead set in every ECO round behind the branch
-root and the routed balance taken out; the clk_core pad's net and the enable nets within their slew limits.
-Run closure_w (signoff_w) adds the clk_apb skew target (0.006 ns, the APB reset synchronizer placed at the APB
-slave), the SRAM input slews (fine_bank[2]'s B_DIN no longer a miss) and hold at +0.045 ns, with setup at +0.153 ns.
-Run closure_x (signoff_x) adds, both passing in sign-off: the antenna check (a buffer in front of each gate pin that
-the ECO route's antenna round leaves over the ratio) and no clock pin over its slew limit (a buffer beside the
-clk_core pad drives the pad's loads). Run closure_z (signoff_z) adds the last two: slack (setup +0.131 ns, hold
-+0.093 ns at fast) and electrical (no pin over a limit), from a final ECO round on the extraction of round 2's
-route (flow/eco_final.tcl), and signs the chip off; its release run passes (release 1.0). Run closure_ae3 (signoff_ae3)
-adds the last own target, clk_core's skew (1.445 ns against 1.5 ns): the gate allocator's leaves behind the peak
-picker's clock gate get a buffered path of their own from the gate after the tree builder (flow/cts.tcl), and the
-final ECO round gives a clock net's loads over 0.9 ns of slew a larger second buffer and steps hold buffers down
-where their hold slack allows (flow/eco_final.tcl); `make signoff` exits 0. Run closure_empty rebuilt that chip with `make signoff` from an
-empty build folder in one go (4.8 hours: 3.8 of stages, 45 minutes of sign-off, 15 of own scripts) and
-signed it off again with the same figures.
+Closed: the specification and interface (doc/), the reference model and cases, the protocol models, the whole RTL at
+full size, the testbench with its twelve runs, constraints by mode, the flow from synthesis to GDS with the routed ECO
+as scripted stages, scan stitching, coverage and mutants in CI, the hand-off views (`make views`, doc/pads.rst,
+doc/integration.rst), and every target in the table. Release 1.2 (d6c835e) closes the clock trunk: clk_core's buffered
+trunk is main's clock distribution, the SRAM clock pins have a trunk tap of their own whose lead the first routed ECO
+round can move earlier or later, the SDC limits every clock path to 0.5 ns and flow/clock_report.tcl holds the final
+layout to that limit at every pin of the clock network in every mode and corner, and to the lead's tolerance. The run
+records in runs/ tell how each class of the earlier sign-offs was closed.
 
-Open (signoff/pending has no row; runs/closure_ae.rst):
+Open (signoff/pending has no row):
 
-- The gate map SRAM's clock leaf (clk_macro_leaf_12) reads 0.956 ns of input slew at the slow corner on the flow's
-  extraction against the 1.0 ns limit, behind the final round's second buffer: the SRAM branch's split nets are
-  built from placement estimates, and the western one carried 0.66 pF of routed wire on run closure_alloc2. Hold at
-  fast is +0.057 ns, on that SRAM's test data input.
+- The release build started from an empty folder at cba6a7c and was fast-forwarded to d6c835e during ECO round 1
+  (runs/closure_rel12.rst). The stamps of every stage before the final ECO round are the same at both commits, but no
+  run of d6c835e from an empty build folder was made.
+- The routed lead (0.588 ns after the detailed route) was within its tolerance, so ECO round 1 left the SRAM branch
+  root where the clock tree stage had put it. The move itself was run only in a test session on run clock_trunk_a's
+  detailed route.
+- The detailed route took the gate map channel's spine net over 2,304 um of wire for a span of 940 um, and its two
+  eastern rib buffers read 0.88 ns. The final ECO round's split of its far loads brings them under the limit (0.364
+  ns is the worst clock network pin of the final layout), so the build needed one split. The spine net of each channel
+  still drives all five ribs.
+- Sign-off's electrical check does not judge the SDC's clock-path limit: it passed on run clock_trunk_a's final
+  database, where flow/clock_report.tcl found 11 pins over 0.5 ns. The own clock report is the check of that limit.
 - Clock routes cannot cross a macro column vertically (Metal2 and Metal4 are blocked over the macros, and clocks
-  route on Metal3 to Metal5): four leaves of the register tree take about 2 mm round the west strip for about
-  500 um. Not changed.
-- Tried on run x's route and not merged (run closure_y, branch eco-root-move): moving the SRAM branch root onto
-  the pad buffer's net in the ECO when the routed lead is short; the ECO's route of that net took 3,298 um for
-  1,112 um of pins, and the root's input read 1.216 ns.
+  route on Metal3 to Metal5), so the trunk's vertical runs are in the column gap and the strips.
 - The bank and register file regions of placement have no effect, since neither placer honours a region whose
-  cells are not in a group (design review row 20, runs/place_pins.rst). fine_bank[2]'s write data logic stays north
-  of its macro.
-- The buffered clock trunk of the closure issue is built on branch clock-trunk (flow/clock_trunk.tcl: a spine down
-  the column gap with a buffer in each channel, ribs to 29 taps, the tree builder below them and delay cells that
-  level the taps) and not merged. Run clock_trunk_a took it from the clock tree to the final database: every clock
-  target met, clk_core skew 1.224 ns, clock pin slew 0.090 ns at typical, setup +0.086 ns and hold +0.081 ns in the
-  flow's own routed timing of mode func, at 0.76 ns more insertion (runs/clock_trunk.rst). Its sign-off run
-  (signoff_trunk, without --record) passes every check except the record check, whose figures are main's build's
-  (excepted endpoints 3,544 against 3,530): setup +0.210 ns, hold +0.089 ns. Not merged, so not signed off on main.
+  cells are not in a group (design review row 20, runs/place_pins.rst).
 - `signoff run --release` cannot be combined with `--record` in one run, so the release run follows the recorded
   sign-off run on the same build.
-- About 38,600 instances against the planned 31,000, with LANES at the floor of 26 (specification, Readout time and
-  lanes).
+- 38,601 instances against the planned 31,000, with LANES at the floor of 26 (specification, Readout time and lanes).
 
 ## Repository
 
