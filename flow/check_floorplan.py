@@ -120,8 +120,11 @@ def check_utilization(report, settings, floorplan, placed):
     report.check("core size", abs(width - frozen[0]) < 0.01 and abs(height - frozen[1]) < 0.01,
                  f"{width:.2f} x {height:.2f} um, frozen {frozen[0]:.2f} x {frozen[1]:.2f} um")
     start = utilization(floorplan)
-    report.check("utilization start", start <= float(settings["placed_utilization_limit"]),
-                 f"{100 * start:.1f}% of the core at the floorplan")
+    target = float(settings["start_utilization"])
+    tolerance = float(settings["start_utilization_tolerance"])
+    report.check("utilization start", abs(start - target) <= tolerance,
+                 f"{100 * start:.1f}% of the core at the floorplan, target {100 * target:.0f}% "
+                 f"within {100 * tolerance:.0f} point")
     limit = float(settings["placed_utilization_limit"])
     end = utilization(placed)
     report.check("utilization placed", end <= limit,

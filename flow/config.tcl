@@ -147,9 +147,12 @@ set supply_pad_master(IOVSS) sg13g2_IOPadIOVss
 # Floorplan: core and macros
 # ----------------------------------------------------------------------------
 
-# The core rectangle is fixed at RTL freeze (53% starting utilization)
+# The core rectangle is fixed at RTL freeze. The floorplan must start at
+# 53% utilization within the tolerance.
 set core_width        2346.72
 set core_height       2026.08
+set start_utilization           0.53
+set start_utilization_tolerance 0.01
 set site_name         CoreSite
 set row_height        3.78
 set site_width        0.48

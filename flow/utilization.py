@@ -4,12 +4,12 @@
 
 import argparse
 import os
+import re
 import sys
 
 import odb
 
-START_TARGET = 0.53
-START_TOLERANCE = 0.01
+FLOW_CONFIG = "flow/config.tcl"
 
 
 def fail(message):
@@ -23,6 +23,13 @@ def load(path):
     if odb.read_db(database, path) is None:
         fail(f"cannot read {path}")
     return database.getChip().getBlock()
+
+
+def setting(name):
+    found = re.search(rf"^set\s+{name}\s+(\S+)", open(FLOW_CONFIG).read(), re.M)
+    if found is None:
+        fail(f"{FLOW_CONFIG} has no setting {name}")
+    return float(found.group(1))
 
 
 def square_microns(width, height, block):
@@ -70,8 +77,10 @@ def main():
     for path in args.databases:
         report(os.path.basename(path), load(path))
 
-    low = START_TARGET - START_TOLERANCE
-    high = START_TARGET + START_TOLERANCE
+    target = setting("start_utilization")
+    tolerance = setting("start_utilization_tolerance")
+    low = target - tolerance
+    high = target + tolerance
     if not low <= start <= high:
         print(f"UTILIZATION FAIL: the floorplan starts at {100 * start:.1f} %, "
               f"outside {100 * low:.0f} to {100 * high:.0f} %")

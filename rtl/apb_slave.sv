@@ -69,15 +69,17 @@ module apb_slave (
     .q     ({irq_synced, ack_synced})
   );
 
-  // Core reset seen from the APB side. It is cleared by the core reset
-  // itself, not by the APB reset, so that an APB reset alone does not make
-  // the first transfers after it end with PSLVERR.
+  // Core reset seen from the APB side. rst_n is the data of this
+  // synchronizer, not its clear, so the transfer state machine sees both
+  // edges of the core reset only through apb_pclk registers. The APB reset
+  // leaves it running, so that an APB reset alone does not make the first
+  // transfers after it end with PSLVERR.
   sync_2ff #(
     .WIDTH (1)
   ) u_sync_alive (
     .clk   (apb_pclk),
-    .rst_n (core_rst_raw_n),
-    .d     (1'b1),
+    .rst_n (1'b1),
+    .d     (core_rst_raw_n),
     .q     (core_alive)
   );
 

@@ -12,6 +12,7 @@ module frame_ctrl (
   input  logic        cmd_mbist_start,
   input  logic        cmd_fill_start,
   input  logic        mbist_pin,
+  input  logic        mem_busy,
 
   // Engine status
   input  logic        marker,
@@ -112,8 +113,12 @@ module frame_ctrl (
           end
         end
 
+        // A BIST start, fill or acquisition waits for an indirect memory
+        // access that the register file has accepted
         PHASE_IDLE: begin
-          if (bist_pending || bist_request) begin
+          if (mem_busy) begin
+            phase <= PHASE_IDLE;
+          end else if (bist_pending || bist_request) begin
             bist_start   <= 1'b1;
             bist_running <= 1'b1;
             phase        <= PHASE_TEST;

@@ -76,6 +76,7 @@ module ldp_core #(
   logic [8:0]   mem_addr;
   logic [63:0]  mem_wdata;
   logic         mem_ack;
+  logic         mem_busy;
   logic [63:0]  mem_rdata;
   logic         bank_mem_ack;
   logic [63:0]  bank_mem_rdata;
@@ -310,7 +311,8 @@ module ldp_core #(
     .mem_addr         (mem_addr),
     .mem_wdata        (mem_wdata),
     .mem_ack          (mem_ack),
-    .mem_rdata        (mem_rdata)
+    .mem_rdata        (mem_rdata),
+    .mem_busy         (mem_busy)
   );
 
   // Bank words come back through the read path, map words from the gate map
@@ -329,6 +331,7 @@ module ldp_core #(
     .cmd_mbist_start  (cmd_mbist_start),
     .cmd_fill_start   (cmd_fill_start),
     .mbist_pin        (mbist_pin),
+    .mem_busy         (mem_busy),
     .marker           (marker),
     .router_busy      (router_busy),
     .bank_busy        (bank_busy),

@@ -43,7 +43,8 @@ module reg_file (
   output logic [8:0]   mem_addr,
   output logic [63:0]  mem_wdata,
   input  logic         mem_ack,
-  input  logic [63:0]  mem_rdata
+  input  logic [63:0]  mem_rdata,
+  output logic         mem_busy
 );
 
   // --------------------------------------------------------------------------
@@ -108,6 +109,7 @@ module reg_file (
   logic         mem_cmd_valid;
   logic         mem_cmd_error;
   logic         mem_cmd_is_write;
+  logic         mem_accept;
   logic [7:0]   read_value;
 
   logic [63:0]  short_code_full;
@@ -138,6 +140,11 @@ module reg_file (
       mem_cmd_error = 1'b1;
     end
   end
+
+  // The phase stays IDLE from the accepting cycle until the access completes,
+  // because the gate map and the router drop an access outside IDLE.
+  assign mem_accept = mem_cmd_write & ~mem_cmd_error & mem_cmd_valid;
+  assign mem_busy   = mem_accept | mem_pending;
 
   // Read multiplexer
   always_comb begin
@@ -207,7 +214,7 @@ module reg_file (
       reg_rdata <= '0;
       mem_req   <= 1'b0;
 
-      if (mem_cmd_write && !mem_cmd_error && mem_cmd_valid) begin
+      if (mem_accept) begin
         mem_req     <= 1'b1;
         mem_write   <= mem_cmd_is_write;
         mem_pending <= 1'b1;

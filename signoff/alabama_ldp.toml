@@ -168,11 +168,22 @@ reason = "scan flops and chains are added by the flow after synthesis, and test 
 # Crossings
 # ----------------------------------------------------------------------------
 
+# The raw resets may clear only the reset synchronizers, so that no register
+# of a domain takes an assertion that is not synchronized to its clock
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "apb_presetn"]
+to     = ["u_core/u_rst_core/stage*", "u_core/u_rst_sns/stage*", "u_core/u_rst_res/stage*",
+          "u_core/u_rst_apb/stage*"]
 modes  = ["func", "mbist"]
-reason = "board resets, released through a reset synchronizer in each domain, and rst_n also as the APB side's core-alive flag"
+reason = "board resets, asserted and released through the reset synchronizer of each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n"]
+to     = ["u_core/u_apb_slave/u_sync_alive/stage1*"]
+modes  = ["func", "mbist"]
+reason = "core reset as data of the APB side's core-alive synchronizer, which no reset clears"
 
 [[crossing]]
 scheme = "other"
