@@ -60,8 +60,8 @@ No.  Failing case                                Severity  Fix                  
      frame, and the readout missed the
      flyback.
 7    Allocation was budgeted at 1,200 cycles,    minor     Strength is 22 bits (63 x 65,535 is       workload
-     but a 24-bit threshold search alone takes             below 2^22). Allocation takes about       (readout_cycles)
-     1,536.                                                1,600 cycles and the readout table was
+     but a 24-bit threshold search alone takes             below 2^22). Allocation takes 1,784      (readout_cycles)
+     1,536.                                                cycles and the readout table was
                                                            restated.
 8    The interrupt was set from core status      minor     A level from the register file,           apb_regs (irq after
      but registered on clk_apb without a                   synchronized into clk_apb and             each source), sign-off

@@ -150,7 +150,7 @@ Frames
 The sensor ends each scan line with a frame marker (tag 1), or the host writes CMD.FRAME_END. The chip then reads out
 all histograms during the flyback, sends the records on the result port and allocates the gates of the next frame.
 Events that arrive during the readout are dropped and counted in DROP_COUNT. The readout takes the number of core cycles
-in READOUT_CYCLES, about 22,700 at the starting lane count, and the scanner flyback must be at least that long. The
+in READOUT_CYCLES, about 28,810 with the chip's 26 lanes and all 64 gates assigned, and the scanner flyback must be at least that long. The
 readout time for each lane count is given in the specification, section Readout time and lanes.
 
 At the end of each readout IRQ_STATUS.FRAME_DONE is set. A frame produces at most one fine record per valid gate slot
@@ -229,7 +229,8 @@ functional mode at the core clock. A run is carried out as follows.
 1. Bring the chip up to IDLE as in `Resets and power-up`_, with ``test_mode`` and ``scan_en`` low.
 2. Start the run with a rising edge of ``mbist_start``, held high and then low for at least two clk_core periods
    each, or by writing CMD.MBIST_START (bit 1 of 0x02). A start during a frame is held pending until that frame's
-   ALLOCATE ends, a start during INIT or a fill until the phase is IDLE, and a start during a run is ignored.
+   ALLOCATE ends, a start during INIT or a fill until the phase is IDLE (or, when INIT goes on to ACQUIRE, until that
+   frame's ALLOCATE ends), and a start during a run is ignored.
 3. While the run is pending or running STATUS.MBIST_BUSY reads 1, and during the run STATUS.PHASE reads 7 (TEST).
 4. Wait for ``mbist_done`` to rise, or for IRQ_STATUS.MBIST_DONE. The run takes 30,720 clk_core cycles and a few more
    for its start and pipeline, about 262 us.

@@ -23,8 +23,8 @@ apb_presetn        in   1      async       Reset of the APB domain
 test_mode          in   1      static      Scan test mode
 scan_en            in   1      static      Scan shift enable, also the clock gates' test enable
 mbist_start        in   1      async       A rising edge starts the memory BIST
-mbist_done         out  1      clk_core    BIST finished                                           0
-mbist_fail         out  1      clk_core    BIST found a failing macro                              0
+mbist_done         out  1      static      BIST finished                                           0
+mbist_fail         out  1      static      BIST found a failing macro                              0
 sns_clk            in   1      clock       Forwarded sensor clock, 100 MHz
 sns_valid          in   1      sns_clk     sns_data holds an event                                 ignored
 sns_data           in   20     sns_clk     Event word, in test mode [7:0] are the scan inputs      ignored
@@ -246,9 +246,10 @@ Behaviour in reset
 ------------------
 
 While ``apb_presetn`` is asserted the slave completes no transfer, and ``apb_pready``, ``apb_pslverr``, ``apb_prdata``
-and ``irq`` are 0. While the core is in reset every access ends at once with PSLVERR. The APB side sees the core leave
-reset two to three ``apb_pclk`` cycles after ``rst_n`` is released, and accesses that start before then also end with
-PSLVERR. The minimum reset lengths and their derivation are given in the Alabama-LDP specification, section Resets.
+and ``irq`` are 0. The APB side sees the core reset two ``apb_pclk`` cycles after ``rst_n`` falls. An access that
+starts before then ends with PSLVERR after at most three wait states, and from then on every access ends at once with
+PSLVERR while the core is in reset. The APB side sees the core leave reset two to three ``apb_pclk`` cycles after
+``rst_n`` is released, and accesses that start before then also end with PSLVERR. The minimum reset lengths and their derivation are given in the Alabama-LDP specification, section Resets.
 
 ============
 Register map
@@ -357,19 +358,21 @@ A MEM_CMD write ends with PSLVERR and does nothing in the cases below. MEM_DATA 
 * MEM_SEL is above 12.
 * MEM_SEL is 12 and MEM_ADDR is above 63.
 
-A MEM_CMD write with both bits set is taken as a WRITE. A write with neither bit set does nothing and completes without
-error. The gate map word formats are given in
-the Alabama-LDP specification, section Memories. A host-written map must use window starts of 0..4,031.
+A MEM_CMD write with both bits set is taken as a WRITE. A write with neither bit set does nothing, and ends with
+PSLVERR only in the cases above. The gate map word formats are given in the Alabama-LDP specification, section
+Memories. A host-written map must use window starts of 0..4,031 and at most 64 valid slots.
 
 ===========
 Memory BIST
 ===========
 
 ``mbist_start`` is synchronized into clk_core, and its rising edge starts a run in the same way as CMD.MBIST_START. It
-must stay high, and then low, for at least two clk_core periods (17.02 ns) each. ``mbist_done`` and ``mbist_fail`` are
-registered on clk_core and are valid within half a clk_core period of the rising edge of clk_core. ``mbist_done`` is high from the
-end of a run until the next run begins, and ``mbist_fail`` is high with it when any macro failed. A run takes about
-32,300 clk_core cycles including the INIT clear that follows it.
+must stay high, and then low, for at least two clk_core periods (17.02 ns) each. A pin that is high when ``rst_n`` is
+released counts as a rising edge. ``mbist_done`` and ``mbist_fail`` are registered on clk_core, change only at the start
+and the end of a run, and are read as static levels. ``mbist_done`` is high from the end of a run until the next run
+begins, and ``mbist_fail`` is high with it when any macro failed. A run takes about 30,760 clk_core cycles. It ends
+before the INIT clear that follows it (1,536 cycles), so MBIST_BUSY is 0 during that INIT and a start then is held as
+in any INIT.
 
 ===================
 Concurrent requests
@@ -405,7 +408,8 @@ The table below lists every place where two requests can meet on one address or 
 | BIST start during a frame                    | Held pending (MBIST_BUSY = 1) until the frame's ALLOCATE ends. The chip then |
 |                                              | enters TEST instead of ACQUIRE.                                              |
 +----------------------------------------------+------------------------------------------------------------------------------+
-| BIST start during INIT or a fill             | Held pending until the phase is IDLE, then run.                              |
+| BIST start during INIT or a fill             | Held pending until the phase is IDLE, then run, or, when INIT goes on to     |
+|                                              | ACQUIRE, until that frame's ALLOCATE ends.                                   |
 +----------------------------------------------+------------------------------------------------------------------------------+
 | BIST start during a BIST run                 | Ignored.                                                                     |
 +----------------------------------------------+------------------------------------------------------------------------------+

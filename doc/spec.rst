@@ -179,6 +179,8 @@ in progress is ignored. When the run ends the chip goes through INIT, so every m
 CMD.FILL_START is carried out in IDLE only and ignored in every other phase. The fill writes all 12 banks one row at a
 time with 0xAAAA5555 at even word addresses and 0x5555AAAA at odd ones, returns to IDLE without an INIT clear, leaves
 the gate map untouched and sets IRQ_STATUS.FILL_DONE. It prepares the readout power case of `Power grid and IR drop`_.
+The pattern stays in every histogram that is not read out, so rst_n or a BIST run must follow a fill before
+acquisition.
 
 ================
 Event processing
@@ -356,7 +358,9 @@ Because candidate 0 is never weaker than candidate 1, candidate 1 never wins wit
 only when slot 0 is. Two candidates of one pixel are at least two lags apart, so their window starts differ by at least
 128 units modulo 4,032 and the windows never overlap, also across the period start.
 
-The allocation takes 23 scans of 64 words and 128 cycles of map writes, 1,600 cycles in all.
+The allocation takes 1,784 cycles whatever the number of candidates and the lane count. Each of the 23 scans takes 69
+cycles (64 reads, then the read pipeline and the decision), and the rewrite reads one word every third cycle, 197 cycles
+with its start and end.
 
 =========================
 Readout time and lanes
@@ -366,31 +370,31 @@ Readout cycles
 --------------
 
 A coarse pass lasts max(32, LANES) cycles and a fine pass 64 cycles. With all 64 gates assigned, the main readout
-cycles are 64 x ceil(63/LANES) x max(32, LANES) + 64 x ceil(127/LANES) x 64. The overhead is estimated at 2,240 cycles:
-1,600 for the allocation and about 640 for pipeline fill and gate map reads, about five cycles for each of the 128
+cycles are 64 x ceil(63/LANES) x max(32, LANES) + 64 x ceil(127/LANES) x 64. The overhead is about 2,180 cycles:
+1,784 for the allocation and about 400 for pipeline fill and gate map reads, about three cycles for each of the 128
 histograms. The table gives the readout time for every lane count that the architecture accepts, against the flyback
 of 30,000 cycles.
 
 =====  =============  ===========  ============  ==========  =============  ===========
 LANES  Coarse passes  Pass cycles  Fine passes   Main        With overhead  Margin
 =====  =============  ===========  ============  ==========  =============  ===========
-24     3              32           6             30,720      32,960         misses
-25     3              32           6             30,720      32,960         misses
-26     3              32           5             26,624      28,864         3.8%
-27     3              32           5             26,624      28,864         3.8%
-28     3              32           5             26,624      28,864         3.8%
-29     3              32           5             26,624      28,864         3.8%
-30     3              32           5             26,624      28,864         3.8%
-31     3              32           5             26,624      28,864         3.8%
-32     2              32           4             20,480      22,720         24.3%
-33     2              33           4             20,608      22,848         23.8%
-34     2              34           4             20,736      22,976         23.4%
-35     2              35           4             20,864      23,104         23.0%
-36     2              36           4             20,992      23,232         22.6%
-37     2              37           4             21,120      23,360         22.1%
-38     2              38           4             21,248      23,488         21.7%
-39     2              39           4             21,376      23,616         21.3%
-40     2              40           4             21,504      23,744         20.9%
+24     3              32           6             30,720      32,900         misses
+25     3              32           6             30,720      32,900         misses
+26     3              32           5             26,624      28,804         4.0%
+27     3              32           5             26,624      28,804         4.0%
+28     3              32           5             26,624      28,804         4.0%
+29     3              32           5             26,624      28,804         4.0%
+30     3              32           5             26,624      28,804         4.0%
+31     3              32           5             26,624      28,804         4.0%
+32     2              32           4             20,480      22,660         24.5%
+33     2              33           4             20,608      22,788         24.0%
+34     2              34           4             20,736      22,916         23.6%
+35     2              35           4             20,864      23,044         23.2%
+36     2              36           4             20,992      23,172         22.8%
+37     2              37           4             21,120      23,300         22.3%
+38     2              38           4             21,248      23,428         21.9%
+39     2              39           4             21,376      23,556         21.5%
+40     2              40           4             21,504      23,684         21.1%
 =====  =============  ===========  ============  ==========  =============  ===========
 
 LANES must be at least 26. Above 32 lanes the readout grows slightly and only the area gains. The measured figure is
@@ -586,8 +590,8 @@ Synchronizer    Clock      Reset pin    Output
 ``u_rst_apb``   apb_pclk   apb_presetn  rst_apb_n
 ==============  =========  ===========  ==========
 
-The APB slave also samples ``rst_n`` through a two-stage synchronizer on apb_pclk. Its output tells the APB side that the
-core is alive.
+The APB slave also samples ``rst_n`` through a two-stage synchronizer on apb_pclk, which no reset clears. Its output
+tells the APB side that the core is alive, and the APB side sees both edges of ``rst_n`` only through it.
 
 The table below says what each reset does when it is asserted alone.
 
@@ -598,9 +602,10 @@ rst_n alone        All core registers return to their reset values and the chip 
                    macro. The event FIFO is emptied and the link drops events. The result FIFO is emptied,
                    ``res_valid`` and ``res_sof`` go low at once (a record in progress is cut short) and ``res_clk``
                    stops low. ``mbist_done`` and ``mbist_fail`` go low. An APB access in flight completes with its own
-                   address and data or ends with PSLVERR, and every later access ends at once with PSLVERR until the
-                   APB side has seen the core leave reset. ``irq`` falls within three clk_apb cycles because
-                   IRQ_STATUS is cleared.
+                   address and data or ends with PSLVERR. The APB side sees the reset two clk_apb cycles after
+                   ``rst_n`` falls. An access that starts before then ends with PSLVERR after at most three wait
+                   states, and every later access ends at once with PSLVERR until the APB side has seen the core
+                   leave reset. ``irq`` falls within three clk_apb cycles because IRQ_STATUS is cleared.
 apb_presetn alone  The APB side drops its request, completes no transfer and drives ``apb_pready``, ``apb_pslverr``,
                    ``apb_prdata`` and ``irq`` to 0. The core keeps running. A register access that the core had
                    already taken is carried out with its own address and data. ``irq`` returns after the release if an
