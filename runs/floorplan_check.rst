@@ -40,7 +40,8 @@ The table lists what each check holds, with its result on the placed chip.
 Check                Target                                                Placed
 ===================  ====================================================  ======
 utilization start    cells and macros over the core at the floorplan,      pass
-                     53% within 0.5 points
+                     start_utilization (53%) within
+                     start_utilization_tolerance (one point)
 utilization placed   after repair, at most placed_utilization_limit (60%)  pass
 core centred         equal margins to the die within one site and one row  pass
 pad sides and order  each pad on its edge, in the inherited ring order     pass
@@ -73,3 +74,33 @@ failed with exit status 1:
    FLOORPLAN CHECK FAILED: 1 checks
 
 The message now counts flops, which is what the number was.
+
+Starting utilization
+--------------------
+
+From commit d98f21f the utilization start check compared the floorplan's
+utilization with placed_utilization_limit (60%), so CI passed any start up
+to 60% and only flow/utilization.py, run by ``make signoff`` alone, held the
+53% target. Both scripts now read start_utilization and
+start_utilization_tolerance from flow/config.tcl, 53% within one point.
+
+A copy of the floorplan database of commit c09ec81 (build of the main
+checkout) with the macro of coarse bank 0 removed was checked against the
+placed database of the same build. The check at 2028dd2 passed it:
+
+.. code-block:: text
+
+   PASS  utilization start      49.9% of the core at the floorplan
+   FLOORPLAN CHECK PASSED
+
+The check at c09ec81 fails it with exit status 1, and passes the real
+floorplan (53.0%):
+
+.. code-block:: text
+
+   FAIL  utilization start      49.9% of the core at the floorplan, target 53% within 1 point
+   FLOORPLAN CHECK FAILED: 1 checks
+
+The copy was made with a few lines of odb Python (read the database,
+dbInst.destroy on the first macro whose name holds coarse_bank, write it
+out), run by hand and not kept in the tree.
