@@ -88,6 +88,29 @@ module alabama_ldp_tb;
   localparam real SWEEP_STREAM_NS     = 81.0;
   localparam real SWEEP_WRITE_NS      = 399.0;
 
+  // BIST start against an indirect access
+  localparam int  RACE_MAP_READ       = 0;
+  localparam int  RACE_MAP_WRITE      = 1;
+  localparam int  RACE_BANK_READ      = 2;
+  localparam int  RACE_FIRST_NS       = 30;
+  localparam int  RACE_LAST_NS        = 70;
+  localparam int  RACE_FINE_FROM_NS   = 38;
+  localparam int  RACE_FINE_TO_NS     = 62;
+  localparam int  RACE_COARSE_STEP_NS = 4;
+  localparam real RACE_PULSE_NS       = 30.0;
+  localparam int  RACE_WAIT_LIMIT     = 50;
+  localparam real RACE_START_LIMIT_NS = 1000.0;
+  localparam int  BIST_LIMIT_CYCLES   = 36000;
+  localparam int  RACE_MAP_WORD       = 9;
+  localparam int  RACE_MAP_OTHER      = 10;
+  localparam int  RACE_BANK           = 5;
+  localparam int  RACE_BANK_WORD      = 2;
+  localparam logic [63:0] RACE_READ_WORD  = 64'h0005_2345_0004_5F41;
+  localparam logic [63:0] RACE_WRITE_WORD = 64'h0123_4567_89AB_CDEF;
+  localparam logic [63:0] RACE_UNTOUCHED  = 64'h3C96_A50F_7E18_D24B;
+  localparam logic [63:0] RACE_BANK_EVEN  = 64'h0000_0000_AAAA_5555;
+  localparam logic [63:0] RACE_BANK_ODD   = 64'h0000_0000_5555_AAAA;
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -194,6 +217,7 @@ module alabama_ldp_tb;
   logic [7:0]   request_wdata;
   logic [7:0]   response_rdata;
   xfer_status_t response_status;
+  int           apb_wait_limit;
   real          apb_last_edge;
   logic [7:0]   rst_n_at_apb_edges;
   logic [7:0]   presetn_at_apb_edges;
@@ -530,15 +554,19 @@ module alabama_ldp_tb;
       reg_write_if_changed(ADDR_MEM_ADDR + 8'd1, 8'(address >> 8));
     endtask
 
-    static task mem_read(input int macro, input int address, output logic [63:0] word);
+    static task read_mem_data(output logic [63:0] word);
       logic [7:0] data;
-      mem_point(macro, address);
-      reg_write(ADDR_MEM_CMD, MEM_READ);
       for (int i = 0; i < 8; i++) begin
         reg_read(ADDR_MEM_DATA + 8'(i), data);
         word[8*i +: 8] = data;
         shadow_written(ADDR_MEM_DATA + 8'(i), data);
       end
+    endtask
+
+    static task mem_read(input int macro, input int address, output logic [63:0] word);
+      mem_point(macro, address);
+      reg_write(ADDR_MEM_CMD, MEM_READ);
+      read_mem_data(word);
     endtask
 
     static task mem_expect(input int macro, input int address, input logic [63:0] expected, input string what);
@@ -1606,6 +1634,190 @@ module alabama_ldp_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Run: memory BIST, start against an indirect access
+    // ------------------------------------------------------------------------
+
+    static function string race_kind_name(input int kind);
+      case (kind)
+        RACE_MAP_READ:  return "gate map read";
+        RACE_MAP_WRITE: return "gate map write";
+        default:        return "bank read";
+      endcase
+    endfunction
+
+    static task write_mem_data(input logic [63:0] word);
+      for (int i = 0; i < 8; i++) reg_write_if_changed(ADDR_MEM_DATA + 8'(i), word[8*i +: 8]);
+    endtask
+
+    // MEM_DATA before the command, and after one that completes. A read command is preceded by a
+    // read of another word, so that one returning the macro's last output or a stale read-path
+    // register is caught.
+    static task race_prepare(input int kind, input string what, output logic [63:0] untouched,
+                             output logic [63:0] expected);
+      case (kind)
+        RACE_MAP_READ: begin
+          map_write(RACE_MAP_WORD, RACE_READ_WORD);
+          mem_expect(MACRO_GATE_MAP, RACE_MAP_OTHER, 64'h0, what);
+          mem_point(MACRO_GATE_MAP, RACE_MAP_WORD);
+          expected = RACE_READ_WORD;
+        end
+        RACE_MAP_WRITE: begin
+          mem_point(MACRO_GATE_MAP, RACE_MAP_WORD);
+          expected = RACE_WRITE_WORD;
+        end
+        default: begin
+          fill_banks(what);
+          mem_expect(RACE_BANK, RACE_BANK_WORD + 1, RACE_BANK_ODD, what);
+          mem_point(RACE_BANK, RACE_BANK_WORD);
+          expected = RACE_BANK_EVEN;
+        end
+      endcase
+      untouched = (kind == RACE_MAP_WRITE) ? RACE_WRITE_WORD : RACE_UNTOUCHED;
+      write_mem_data(untouched);
+    endtask
+
+    // rst_n alone at its minimum length, then INIT
+    static task restart_core(input string what);
+      rst_n = 1'b0;
+      #(CORE_RESET_NS);
+      rst_n             = 1'b1;
+      core_release_time = $realtime;
+      #(4.0 * APB_PERIOD_NS);
+      shadow_core_reset();
+      wait_for_phase(PHASE_IDLE, INIT_LIMIT_NS, what);
+      check_clear_time(what, core_release_time);
+      reg_write(ADDR_IRQ_ENABLE, IRQ_MBIST_DONE);
+    endtask
+
+    static task wait_for_race_run(input string what, input bit was_done, input real pulse_time);
+      logic [7:0] status;
+      if (was_done) begin
+        while (mbist_done === 1'b1 && $realtime < pulse_time + RACE_START_LIMIT_NS) #10;
+        if (mbist_done === 1'b1) fail($sformatf("%s: mbist_done stays high, no BIST run starts", what));
+      end
+      reg_read(ADDR_STATUS, status);
+      while (status[2:0] != 3'(PHASE_TEST) && $realtime < pulse_time + RACE_START_LIMIT_NS)
+        reg_read(ADDR_STATUS, status);
+      if (status[2:0] != 3'(PHASE_TEST) || !status[3] || status[4])
+        fail($sformatf("%s: STATUS 0x%02h after the MEM_CMD transfer, expected a BIST run", what, status));
+      if (mbist_done !== 1'b0) fail($sformatf("%s: mbist_done high while the run is under way", what));
+    endtask
+
+    static task race_iteration(input int kind, input int offset, input bit full_run, inout int unsigned accepted,
+                               inout int unsigned refused);
+      string        what;
+      logic [7:0]   command;
+      logic [7:0]   unused;
+      logic [63:0]  untouched;
+      logic [63:0]  expected;
+      logic [63:0]  word;
+      xfer_status_t status;
+      real          setup_edge;
+      real          pulse_time;
+      real          duration;
+      bit           was_done;
+
+      what    = $sformatf("%s at +%0d ns", race_kind_name(kind), offset);
+      command = (kind == RACE_MAP_WRITE) ? MEM_WRITE : MEM_READ;
+      race_prepare(kind, what, untouched, expected);
+      was_done = (mbist_done === 1'b1);
+
+      // Each offset starts from the same clk_core phase, so that the 1 ns steps walk the
+      // synchronized pin edge across the core edges in order.
+      align_to_core();
+      apb_wait_limit = RACE_WAIT_LIMIT;
+      fork
+        apb_transfer(1'b1, ADDR_MEM_CMD, command, unused, status);
+        begin
+          @(posedge apb_pclk);
+          setup_edge = $realtime;
+          #(offset * 1.0);
+          mbist_start = 1'b1;
+          pulse_time  = $realtime;
+          #(RACE_PULSE_NS);
+          mbist_start = 1'b0;
+        end
+      join
+      apb_wait_limit = APB_WAIT_LIMIT;
+
+      // The master reports a missing PREADY. The hung transfer holds the APB handshake for good, so
+      // the chip is reset and the sweep goes on.
+      if (status == XFER_HUNG) begin
+        note($sformatf("%s: MEM_CMD transfer hung, chip reset", what));
+        bring_up();
+        reg_write(ADDR_IRQ_ENABLE, IRQ_MBIST_DONE);
+        return;
+      end
+      if (xfer_setup_edge != setup_edge)
+        fail($sformatf("%s: setup phase sampled at %t, pulse timed from %t", what, xfer_setup_edge, setup_edge));
+
+      // Run started
+      wait_for_race_run(what, was_done, pulse_time);
+
+      // Completed with the word, or refused with MEM_DATA unchanged
+      read_mem_data(word);
+      if (status == XFER_OK) begin
+        accepted++;
+        note($sformatf("%s: MEM_CMD completes", what));
+        if (word !== expected)
+          fail($sformatf("%s: MEM_CMD completes and MEM_DATA reads %016h, expected %016h", what, word, expected));
+      end
+      else if (status == XFER_ERROR) begin
+        refused++;
+        note($sformatf("%s: MEM_CMD ends with PSLVERR", what));
+        if (word !== untouched)
+          fail($sformatf("%s: MEM_CMD ends with PSLVERR and MEM_DATA reads %016h, expected %016h unchanged", what,
+                         word, untouched));
+      end
+      else begin
+        fail($sformatf("%s: MEM_CMD ends with %s", what, status.name()));
+      end
+
+      // A whole run takes about 275 us, so it is cut short with a core reset. INIT then clears every
+      // macro, and the next offset writes its words again.
+      if (!full_run) begin
+        restart_core({what, ", INIT after the core reset"});
+        return;
+      end
+
+      // The run and the INIT clear after it overwrite the map, so a write cannot be read back. A
+      // write carried out after the clear would leave its word behind.
+      wait_for_mbist_done(pulse_time, BIST_LIMIT_CYCLES * core_period_ns, what, duration);
+      check_mbist_result(what);
+      wait_for_phase(PHASE_IDLE, INIT_LIMIT_NS, what);
+      if (kind == RACE_MAP_WRITE) mem_expect(MACRO_GATE_MAP, RACE_MAP_WORD, 64'h0, {what, ", after the INIT clear"});
+    endtask
+
+    // Every offset costs an INIT clear, so the steps are 1 ns only where the synchronized pin edge
+    // meets the command in the core, and coarser outside. The run at the last offset of each kind
+    // goes to the end, so that a run started behind a raced access is also seen to pass.
+    static task sweep_mbist_race();
+      int unsigned accepted;
+      int unsigned refused;
+
+      bring_up();
+      reg_expect(ADDR_STATUS, 8'h01, "STATUS in IDLE after reset");
+      reg_expect(ADDR_CTRL, 8'h00, "CTRL after reset");
+      reg_write(ADDR_IRQ_ENABLE, IRQ_MBIST_DONE);
+      mbist_checking = 1'b1;
+
+      for (int kind = RACE_MAP_READ; kind <= RACE_BANK_READ; kind++) begin
+        accepted = 0;
+        refused  = 0;
+        for (int offset = RACE_FIRST_NS; offset <= RACE_LAST_NS;
+             offset += (offset < RACE_FINE_FROM_NS || offset >= RACE_FINE_TO_NS) ? RACE_COARSE_STEP_NS : 1)
+          race_iteration(kind, offset, offset == RACE_LAST_NS, accepted, refused);
+        note($sformatf("%s: %0d commands completed, %0d refused", race_kind_name(kind), accepted, refused));
+
+        // A sweep with one outcome alone has not crossed the race
+        if (accepted == 0 || refused == 0)
+          fail($sformatf("%s: %0d commands completed and %0d refused, expected both outcomes over the sweep",
+                         race_kind_name(kind), accepted, refused));
+      end
+      mbist_checking = 1'b0;
+    endtask
+
+    // ------------------------------------------------------------------------
     // Run: registers
     // ------------------------------------------------------------------------
 
@@ -1898,7 +2110,7 @@ module alabama_ldp_tb;
           #(APB_INPUT_DELAY_NS);
           done = 1'b1;
         end
-        else if (waits == APB_WAIT_LIMIT) begin
+        else if (waits == apb_wait_limit) begin
           bench::fail($sformatf("APB %s of 0x%02h gets no PREADY in %0d cycles", bench::access_name(request_write),
                                 request_address, waits));
           done = 1'b1;
@@ -2084,7 +2296,9 @@ module alabama_ldp_tb;
     string name;
     real   limit_ns;
     if (!$value$plusargs("test=%s", name)) name = "workload";
-    limit_ns = (name == "reset_core" || name == "reset_both") ? 6000000.0 : 4000000.0;
+    if (name == "mbist") limit_ns = 8000000.0;
+    else if (name == "reset_core" || name == "reset_both") limit_ns = 6000000.0;
+    else limit_ns = 4000000.0;
     #(limit_ns);
     $display("ERROR %t: watchdog expired in run %s", $realtime, name);
     $display("BENCH FAIL");
@@ -2107,6 +2321,7 @@ module alabama_ldp_tb;
     apb_pwdata           = 8'h00;
     apb_last_edge        = 0.0;
     apb_reset_count      = 0;
+    apb_wait_limit       = APB_WAIT_LIMIT;
     rst_n_at_apb_edges   = 8'h00;
     presetn_at_apb_edges = 8'h00;
     random_traffic       = 1'b0;
@@ -2149,7 +2364,10 @@ module alabama_ldp_tb;
       "reset_core":    bench::run_reset(RESET_CORE);
       "reset_apb":     bench::run_reset(RESET_APB);
       "reset_both":    bench::run_reset(RESET_BOTH);
-      "mbist":         bench::run_mbist();
+      "mbist": begin
+        bench::run_mbist();
+        bench::sweep_mbist_race();
+      end
       "review_wrap":   bench::run_case_folder("review_wrap");
       "review_peaks":  bench::run_case_folder("review_peaks");
       "same_word":     bench::run_case_folder("same_word");
