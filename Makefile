@@ -172,8 +172,11 @@ $(B)/eco3.stamp: $(B)/eco2.odb $(B)/eco2.spef FORCE
 	  flow/eco_route.tcl flow/port_layer.tcl flow/extract.tcl flow/read_constraints.tcl flow/views.tcl \
 	  "$(CONFIG):Kit views,Synthesis,Placement,Clock tree,Routing,Routed ECO,Final ECO"
 
-$(B)/final_fixes.stamp: $(B)/eco3.odb FORCE
-	@$(STAMP) $@ $< $(B)/eco3_drc.rpt flow/final_fixes.tcl flow/views.tcl "$(CONFIG):Kit views,Power grid"
+$(B)/markers.stamp: $(B)/eco3.odb FORCE
+	@$(STAMP) $@ $< $(B)/eco3_drc.rpt flow/eco_markers.tcl flow/views.tcl "$(CONFIG):Kit views,Routing,Routed ECO"
+
+$(B)/final_fixes.stamp: $(B)/eco4.odb FORCE
+	@$(STAMP) $@ $< $(B)/eco4_drc.rpt flow/final_fixes.tcl flow/views.tcl "$(CONFIG):Kit views,Power grid"
 
 $(B)/ir_eco.stamp: $(B)/fixed.odb FORCE
 	@$(STAMP) $@ $< flow/ir_eco.tcl "$(CONFIG):Power grid,Routed grid"
@@ -212,7 +215,8 @@ $(B)/%.spef: $(B)/%.odb
 # the detailed route and writes eco1.odb, round 2 on the extraction of
 # round 1's route and writes eco2.odb. eco_final.tcl repairs what still
 # misses on the extraction of round 2's route and writes eco3.odb through
-# the same route script. final_fixes.tcl writes fixed.odb,
+# the same route script. eco_markers.tcl routes again the nets left in its
+# router markers and writes eco4.odb, final_fixes.tcl writes fixed.odb,
 # and the IR ECO on the top metals final.odb, final.def and final.v.
 ECO_ROUND = ECO_ROUND=$(1) ECO_IN=$(2) ECO_OUT=$(3) $(call TIMED,eco$(1)_main) $(BACKEND) flow/eco.tcl \
 	  > $(LOGS)/eco$(1)_main.log 2>&1 || { tail -20 $(LOGS)/eco$(1)_main.log; exit 1; }; \
@@ -231,8 +235,12 @@ $(B)/eco3.odb: $(B)/eco3.stamp
 	ECO_OUT=eco3 $(call TIMED,eco3_route) $(BACKEND) flow/eco_route.tcl \
 	  > $(LOGS)/eco3_route.log 2>&1 || { tail -20 $(LOGS)/eco3_route.log; exit 1; }
 
+$(B)/eco4.odb: $(B)/markers.stamp
+	MARKER_IN=eco3 MARKER_OUT=eco4 $(call TIMED,eco4) $(BACKEND) flow/eco_markers.tcl > $(LOGS)/eco4.log 2>&1 \
+	  || { tail -20 $(LOGS)/eco4.log; exit 1; }
+
 $(B)/fixed.odb: $(B)/final_fixes.stamp
-	FIX_IN=eco3 FIX_OUT=fixed $(call TIMED,final_fixes) $(BACKEND) flow/final_fixes.tcl > $(LOGS)/final_fixes.log 2>&1 \
+	FIX_IN=eco4 FIX_OUT=fixed $(call TIMED,final_fixes) $(BACKEND) flow/final_fixes.tcl > $(LOGS)/final_fixes.log 2>&1 \
 	  || { tail -20 $(LOGS)/final_fixes.log; exit 1; }
 
 $(B)/final.odb: $(B)/ir_eco.stamp
