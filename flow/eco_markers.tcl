@@ -48,16 +48,19 @@ if {[dict size $nets] == 0} {
 }
 
 # ----------------------------------------------------------------------------
-# New global routes, kept off the gate map and the strip north of it
+# New global routes, kept off the gate map
 # ----------------------------------------------------------------------------
 
-# The ECO rounds' incremental global routes sent some channel nets round
-# the north side of the gate map SRAM. The router then came down across the
-# SRAM on Metal4, over its obstruction and its supply pins, and run
-# closure_rel13's final ECO round ended with 92 shorts there, all on six
-# nets that ECO round 1 had given a long-net buffer. Those nets get new
-# global routes with no capacity over the SRAM or north of it on Metal2 to
-# Metal5, so they stay in the channel below it or pass round its ends.
+# The ECO rounds' incremental global routes sent some channel nets over the
+# gate map SRAM, with Metal4 jogs between Metal5 tracks above it, where the
+# SRAM blocks Metal4. On run closure_rel13 the final ECO round's route ended
+# with 92 shorts there, all on nets that ECO round 1 had given a long-net
+# buffer, and their routes went along the SRAM's north edge because the
+# channel below its east end was full. Those nets get new global routes with
+# no capacity over the SRAM on Metal2 to Metal5, so they pass round its ends
+# and along the free strip north of it. Blocking that strip as well left
+# them no legal route, and the global router overflowed over the SRAM again
+# (47 shorts in the first trial of this stage).
 set_routing_layers -signal $route_layers -clock $clock_route_layers
 
 set map_macro ""
@@ -70,9 +73,8 @@ if {$map_macro eq ""} {
   error "eco markers: no gate map SRAM in $marker_in.odb"
 }
 set macro_box [$map_macro getBBox]
-set die_box   [$block getDieArea]
 set keep_off  [list [expr {[$macro_box xMin] / double($dbu)}] [expr {[$macro_box yMin] / double($dbu)}] \
-                    [expr {[$macro_box xMax] / double($dbu)}] [expr {[$die_box yMax] / double($dbu)}]]
+                    [expr {[$macro_box xMax] / double($dbu)}] [expr {[$macro_box yMax] / double($dbu)}]]
 foreach layer {Metal2 Metal3 Metal4 Metal5} {
   set_global_routing_region_adjustment $keep_off -layer $layer -adjustment 1.0
 }
