@@ -48,45 +48,31 @@ if {[dict size $nets] == 0} {
 }
 
 # ----------------------------------------------------------------------------
-# New global routes, kept off the gate map
+# New global routes
 # ----------------------------------------------------------------------------
 
 # The ECO rounds' incremental global routes sent some channel nets over the
 # gate map SRAM, with Metal4 jogs between Metal5 tracks above it, where the
 # SRAM blocks Metal4. On run closure_rel13 the final ECO round's route ended
 # with 92 shorts there, all on nets that ECO round 1 had given a long-net
-# buffer, and their routes went along the SRAM's north edge because the
-# channel below its east end was full. Those nets get new global routes with
-# no capacity over the SRAM on Metal2 to Metal5, so they pass round its ends
-# and along the free strip north of it. Blocking that strip as well left
-# them no legal route, and the global router overflowed over the SRAM again
-# (47 shorts in the first trial of this stage).
+# buffer. The incremental global route overflows rather than go round the
+# SRAM, and a region adjustment does not reach it (two trials with the SRAM,
+# and then the SRAM and the strip north of it, at no capacity gave the same
+# 47 shorts). These nets are therefore routed again on a full global route
+# with the global route stage's settings, which ends without overflow. Only
+# nets without wires are routed by the detailed router, so every other net
+# keeps its wires.
 set_routing_layers -signal $route_layers -clock $clock_route_layers
+foreach {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
-set map_macro ""
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} {
-    set map_macro $inst
-  }
-}
-if {$map_macro eq ""} {
-  error "eco markers: no gate map SRAM in $marker_in.odb"
-}
-set macro_box [$map_macro getBBox]
-set keep_off  [list [expr {[$macro_box xMin] / double($dbu)}] [expr {[$macro_box yMin] / double($dbu)}] \
-                    [expr {[$macro_box xMax] / double($dbu)}] [expr {[$macro_box yMax] / double($dbu)}]]
-foreach layer {Metal2 Metal3 Metal4 Metal5} {
-  set_global_routing_region_adjustment $keep_off -layer $layer -adjustment 1.0
-}
-puts "eco markers: no global routing capacity in ($keep_off) um on Metal2 to Metal5"
-
-global_route -start_incremental -allow_congestion
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -allow_congestion
+global_route -congestion_iterations $route_congestion_passes -allow_congestion -verbose
 
 # ----------------------------------------------------------------------------
 # Detailed route of those nets
