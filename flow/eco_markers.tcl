@@ -59,9 +59,10 @@ if {[dict size $nets] == 0} {
 # SRAM, and a region adjustment does not reach it (two trials with the SRAM,
 # and then the SRAM and the strip north of it, at no capacity gave the same
 # 47 shorts). These nets are therefore routed again on a full global route
-# with the global route stage's settings, which ends without overflow. Only
-# nets without wires are routed by the detailed router, so every other net
-# keeps its wires.
+# with the global route stage's settings, which takes the other nets' wires
+# as they are and routes only the nets without wires. The detailed router
+# can still move a neighbour's wires to clear a marker (61 nets changed on
+# closure_rel13, clock nets among them, which the clock report reads).
 set_routing_layers -signal $route_layers -clock $clock_route_layers
 foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
