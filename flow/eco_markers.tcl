@@ -39,6 +39,134 @@ foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
 }
 puts "eco markers: $marker_count markers on [dict size $nets] signal and clock nets in $marker_in"
 
+# ----------------------------------------------------------------------------
+# Long-net buffers over the slew limit
+# ----------------------------------------------------------------------------
+
+# No ECO round splits a net that a long-net buffer already drives, and on
+# run closure_rel13 sign-off read 1.03 ns at the far loads of one (buf_8,
+# six loads over 1,925 um of wire, against the 1.0 ns limit). Each such net
+# over long_net_slew on its extraction gets a second long-net buffer halfway
+# to its far loads, which take their signal from it.
+set long_net_slew 0.9
+
+proc plain_name {object} {
+  return [string map {\\ {}} [$object getName]]
+}
+
+proc sta_pin {iterm} {
+  set inst [string map {[ \\[ ] \\]} [plain_name [$iterm getInst]]]
+  return [get_pins "$inst/[[$iterm getMTerm] getName]"]
+}
+
+set sdc_file $::env(SDC_FILE)
+set ::clock_tree_built 1
+source flow/read_constraints.tcl
+set_propagated_clock [all_clocks]
+
+extract_parasitics -ext_model_file $rcx_rules -corner_cnt 1
+write_spef $build_dir/${marker_out}_in.spef
+set handle [open $build_dir/${marker_out}_in.spef]
+set text [read $handle]
+close $handle
+foreach {corner scale} $wire_cap_scale {
+  if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled] != 1} {
+    error "eco markers: no unscaled C_UNIT line in $build_dir/${marker_out}_in.spef"
+  }
+  set handle [open $build_dir/${marker_out}_in_$corner.spef w]
+  puts -nonewline $handle $scaled
+  close $handle
+  read_spef -corner $corner $build_dir/${marker_out}_in_$corner.spef
+}
+
+set_max_transition $long_net_slew [current_design]
+with_output_to_variable text {
+  report_check_types -max_slew -violators
+}
+set slow_nets [dict create]
+foreach line [split $text \n] {
+  if {![regexp {^\s*(\S+)\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> name slew] || $slew <= $long_net_slew} {
+    continue
+  }
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $long_net_buffer} {
+    dict set slow_nets [$net getName] $net
+  }
+}
+
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] 1
+}
+if {[dict size $slow_nets] > 0} {
+  remove_fillers
+}
+set split 0
+dict for {name net} $slow_nets {
+  set driver [$net getFirstOutput]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set loads {}
+  set reach 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    lappend loads [list $iterm $x $y $distance]
+    set reach [expr {max($reach, $distance)}]
+  }
+  set far {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign $load iterm x y distance
+    if {$distance >= $reach / 2.0} {
+      lappend far $iterm
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  set x [expr {($driver_x + $sum_x / [llength $far]) / 2.0 / $dbu}]
+  set y [expr {($driver_y + $sum_y / [llength $far]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell $long_net_buffer -net [get_nets [string map {[ \\[ ] \\]} [plain_name $net]]] \
+    -load_pins [lmap iterm $far {sta_pin $iterm}] -location [list $x $y] \
+    -buffer_name marker_split_buffer_ -net_name marker_split_net_
+  set new_net [[lindex $far 0] getNet]
+  dict set nets $name $net
+  dict set nets [$new_net getName] $new_net
+  puts [format "eco markers: %s, %d of %d loads moved to a second %s at (%.1f, %.1f) um" \
+    $name [llength $far] [llength $loads] $long_net_buffer $x $y]
+  incr split
+}
+puts "eco markers: $split nets of a long-net buffer over $long_net_slew ns split"
+
+# Only the new buffers move while they are legalized
+if {$split > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $placed_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement $max_displacement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+}
+
 if {[dict size $nets] == 0} {
   file copy -force $marker_report $build_dir/${marker_out}_drc.rpt
   write_db      $build_dir/$marker_out.odb
