@@ -69,7 +69,8 @@ write_spef $build_dir/${marker_out}_in.spef
 set handle [open $build_dir/${marker_out}_in.spef]
 set text [read $handle]
 close $handle
-foreach {corner scale} $wire_cap_scale {
+foreach corner $corners {
+  set scale [dict get $wire_cap_scale $corner]
   if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled] != 1} {
     error "eco markers: no unscaled C_UNIT line in $build_dir/${marker_out}_in.spef"
   }
