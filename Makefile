@@ -172,8 +172,9 @@ $(B)/eco3.stamp: $(B)/eco2.odb $(B)/eco2.spef FORCE
 	  flow/eco_route.tcl flow/port_layer.tcl flow/extract.tcl flow/read_constraints.tcl flow/views.tcl \
 	  "$(CONFIG):Kit views,Synthesis,Placement,Clock tree,Routing,Routed ECO,Final ECO"
 
-$(B)/markers.stamp: $(B)/eco3.odb FORCE
-	@$(STAMP) $@ $< $(B)/eco3_drc.rpt flow/eco_markers.tcl flow/views.tcl "$(CONFIG):Kit views,Routing,Routed ECO"
+$(B)/markers.stamp: $(B)/eco3.odb $(B)/eco3.spef FORCE
+	@$(STAMP) $@ $< $(B)/eco3_slow.spef $(B)/eco3_fast.spef $(B)/eco3_drc.rpt $(SDC_ALL) flow/eco_markers.tcl \
+	  flow/read_constraints.tcl flow/views.tcl "$(CONFIG):Kit views,Routing,Routed ECO"
 
 $(B)/final_fixes.stamp: $(B)/eco4.odb FORCE
 	@$(STAMP) $@ $< $(B)/eco4_drc.rpt flow/final_fixes.tcl flow/views.tcl "$(CONFIG):Kit views,Power grid"

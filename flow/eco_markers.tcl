@@ -64,20 +64,11 @@ set ::clock_tree_built 1
 source flow/read_constraints.tcl
 set_propagated_clock [all_clocks]
 
-extract_parasitics -ext_model_file $rcx_rules -corner_cnt 1
-write_spef $build_dir/${marker_out}_in.spef
-set handle [open $build_dir/${marker_out}_in.spef]
-set text [read $handle]
-close $handle
+# The extraction comes from a session of its own (flow/extract.tcl), because
+# extract_parasitics rewrites the wires it reads: in this session the router
+# then stopped on non-orthogonal wires (DRT-1010) of unrelated nets.
 foreach corner $corners {
-  set scale [dict get $wire_cap_scale $corner]
-  if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled] != 1} {
-    error "eco markers: no unscaled C_UNIT line in $build_dir/${marker_out}_in.spef"
-  }
-  set handle [open $build_dir/${marker_out}_in_$corner.spef w]
-  puts -nonewline $handle $scaled
-  close $handle
-  read_spef -corner $corner $build_dir/${marker_out}_in_$corner.spef
+  read_spef -corner $corner $build_dir/${marker_in}_$corner.spef
 }
 
 set_max_transition $long_net_slew [current_design]
