@@ -40,14 +40,17 @@ foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
 puts "eco markers: $marker_count markers on [dict size $nets] signal and clock nets in $marker_in"
 
 # ----------------------------------------------------------------------------
-# Long-net buffers over the slew limit
+# Nets near the slew limit
 # ----------------------------------------------------------------------------
 
 # No ECO round splits a net that a long-net buffer already drives, and on
 # run closure_rel13 sign-off read 1.03 ns at the far loads of one (buf_8,
-# six loads over 1,925 um of wire, against the 1.0 ns limit). Each such net
-# over long_net_slew on its extraction gets a second long-net buffer halfway
-# to its far loads, which take their signal from it.
+# six loads over 1,925 um of wire, against the 1.0 ns limit). With that net
+# split, the next sign-off read 1.147 ns on net20308 (buf_2, 1,572 um),
+# whose wires the router of this stage had moved while it cleared the
+# markers. Every signal net that a standard cell drives, with no pad on it,
+# whose extraction reads over long_net_slew therefore gets a long-net buffer
+# halfway to its far loads, which take their signal from it.
 set long_net_slew 0.9
 
 proc plain_name {object} {
@@ -89,7 +92,11 @@ foreach line [split $text \n] {
     continue
   }
   set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $long_net_buffer} {
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set pads [lmap iterm [$net getITerms] {expr {[string match u_pad_* [[$iterm getInst] getName]] ? 1 : [continue]}}]
+  if {[llength $pads] == 0} {
     dict set slow_nets [$net getName] $net
   }
 }
@@ -139,7 +146,7 @@ dict for {name net} $slow_nets {
     $name [llength $far] [llength $loads] $long_net_buffer $x $y]
   incr split
 }
-puts "eco markers: $split nets of a long-net buffer over $long_net_slew ns split"
+puts "eco markers: $split nets over $long_net_slew ns split"
 
 # Only the new buffers move while they are legalized
 if {$split > 0} {
