@@ -176,8 +176,13 @@ $(B)/markers.stamp: $(B)/eco3.odb $(B)/eco3.spef FORCE
 	@$(STAMP) $@ $< $(B)/eco3_slow.spef $(B)/eco3_fast.spef $(B)/eco3_drc.rpt $(SDC_ALL) flow/eco_markers.tcl \
 	  flow/read_constraints.tcl flow/views.tcl "$(CONFIG):Kit views,Routing,Routed ECO"
 
-$(B)/final_fixes.stamp: $(B)/eco4.odb FORCE
-	@$(STAMP) $@ $< $(B)/eco4_drc.rpt flow/final_fixes.tcl flow/views.tcl "$(CONFIG):Kit views,Power grid"
+# A second pass of the same stage takes what the first one's route disturbed
+$(B)/markers2.stamp: $(B)/eco4.odb $(B)/eco4.spef FORCE
+	@$(STAMP) $@ $< $(B)/eco4_slow.spef $(B)/eco4_fast.spef $(B)/eco4_drc.rpt $(SDC_ALL) flow/eco_markers.tcl \
+	  flow/read_constraints.tcl flow/views.tcl "$(CONFIG):Kit views,Routing,Routed ECO"
+
+$(B)/final_fixes.stamp: $(B)/eco5.odb FORCE
+	@$(STAMP) $@ $< $(B)/eco5_drc.rpt flow/final_fixes.tcl flow/views.tcl "$(CONFIG):Kit views,Power grid"
 
 $(B)/ir_eco.stamp: $(B)/fixed.odb FORCE
 	@$(STAMP) $@ $< flow/ir_eco.tcl "$(CONFIG):Power grid,Routed grid"
@@ -217,7 +222,8 @@ $(B)/%.spef: $(B)/%.odb
 # round 1's route and writes eco2.odb. eco_final.tcl repairs what still
 # misses on the extraction of round 2's route and writes eco3.odb through
 # the same route script. eco_markers.tcl routes again the nets left in its
-# router markers and writes eco4.odb, final_fixes.tcl writes fixed.odb,
+# router markers and splits nets near the slew limit, in two passes that
+# write eco4.odb and eco5.odb, final_fixes.tcl writes fixed.odb,
 # and the IR ECO on the top metals final.odb, final.def and final.v.
 ECO_ROUND = ECO_ROUND=$(1) ECO_IN=$(2) ECO_OUT=$(3) $(call TIMED,eco$(1)_main) $(BACKEND) flow/eco.tcl \
 	  > $(LOGS)/eco$(1)_main.log 2>&1 || { tail -20 $(LOGS)/eco$(1)_main.log; exit 1; }; \
@@ -240,8 +246,12 @@ $(B)/eco4.odb: $(B)/markers.stamp
 	MARKER_IN=eco3 MARKER_OUT=eco4 $(call TIMED,eco4) $(BACKEND) flow/eco_markers.tcl > $(LOGS)/eco4.log 2>&1 \
 	  || { tail -20 $(LOGS)/eco4.log; exit 1; }
 
+$(B)/eco5.odb: $(B)/markers2.stamp
+	MARKER_IN=eco4 MARKER_OUT=eco5 $(call TIMED,eco5) $(BACKEND) flow/eco_markers.tcl > $(LOGS)/eco5.log 2>&1 \
+	  || { tail -20 $(LOGS)/eco5.log; exit 1; }
+
 $(B)/fixed.odb: $(B)/final_fixes.stamp
-	FIX_IN=eco4 FIX_OUT=fixed $(call TIMED,final_fixes) $(BACKEND) flow/final_fixes.tcl > $(LOGS)/final_fixes.log 2>&1 \
+	FIX_IN=eco5 FIX_OUT=fixed $(call TIMED,final_fixes) $(BACKEND) flow/final_fixes.tcl > $(LOGS)/final_fixes.log 2>&1 \
 	  || { tail -20 $(LOGS)/final_fixes.log; exit 1; }
 
 $(B)/final.odb: $(B)/ir_eco.stamp
