@@ -45,8 +45,8 @@ On c09ec81:
    PASS  crossings    12 of 12 items passed, 12 s
 
 With the old entry, the check at 2028dd2 passed the RTL of 2028dd2 (11 of
-11 items). The check was not run on a routed database in this test; the
-sign-off run of the release build runs it there.
+11 items). On the final database of run closure_rel13 the sign-off run
+signoff_rel13 passed it, 12 of 12 items.
 
 The check judges structure only. No simulation of a reset inside an
 apb_pclk aperture was run, since a two-state simulation cannot show the

@@ -76,3 +76,10 @@ closure_rel12_route,2026-12-27,cba6a7c,detailed route (flow's timing of func on 
 closure_rel12_final,2026-12-27,d6c835e,final (clone fast-forwarded from cba6a7c during ECO round 1; one clock net split by the final ECO round; figures of signoff_rel12: SIGNOFF PASS; every own script of make signoff passes: clk_core skew 1.050 ns; lead 0.591 ns; worst clock network pin 0.364 ns),0.307,0,0.089,0,0,955581
 ir_before,2026-12-27,d6c835e,power ir and slack (signoff run --only power;ir;slack on closure_rel12's fixed.odb ahead of the IR ECO: VDD 0.311%; VSS 0.199%),0.311,0,0.089,-,-,-
 release_rel12,2026-12-27,d6c835e,release (signoff run --release on closure_rel12's build: SIGNOFF PASS; 30 passed; release 1.2),0.307,0,0.089,0,0,955581
+closure_rel13_groute,2026-12-27,c09ec81,global route (after its setup repair and the incremental reroute; -1.80 before the repair),-2.05,-7.54,-,0,-,-
+closure_rel13_route,2026-12-27,c09ec81,detailed route (flow's timing of func at the start of ECO round 1; lead 0.559 ns),-2.40,-,-,0,6,-
+closure_rel13_eco3,2026-12-28,e2f18a0,final ECO round (92 shorts over the gate map SRAM; final fixes stopped),-,-,-,-,92,-
+signoff_rel13a,2026-12-28,a2c6098,sign-off of the first final database (marker route on a full global route; SIGNOFF FAIL: electrical 6 pins at 1.03 ns; 28 passed),0.188,0,0.099,0,0,960705
+signoff_rel13b,2026-12-28,9ba8236,sign-off of the second final database (two long-net buffer nets split; electrical failed on net20308 at 1.147 ns; stopped before its end),-,-,-,0,-,-
+closure_rel13_final,2026-12-28,783100a,final (marker route in two passes; figures of signoff_rel13: SIGNOFF PASS),0.204,0,0.099,0,0,960988
+ir_before_rel13,2026-12-28,783100a,power ir and slack (signoff run --only power;ir;slack on closure_rel13's fixed.odb ahead of the IR ECO: VDD 0.299%; VSS 0.200%),0.208,0,0.099,-,-,-
