@@ -15,7 +15,8 @@ flow/eco_markers.tcl and the Makefile's rules after eco3.odb were added), so eve
 but no run of 783100a from an empty build folder was made.
 
 Stage times (s): synthesis 28, placement 105 and 58, clock tree 90, global route 266, detailed route 2,832, ECO
-round 1 147 and 2,490, round 2 140 and 1,178, final round 130 and 1,175, marker route 748 and 541 in its two passes. make exited 0 at 04:50 UTC.
+round 1 147 and 2,490, round 2 140 and 1,178, final round 130 and 1,175, marker route 748 and 541 in its two
+passes. make exited 0 at 04:50 UTC.
 
 What the route stages did
 -------------------------
@@ -28,13 +29,14 @@ driver. The final round split one clock net, the gate map channel's spine net, a
     beside sg13g2_buf_16): {clk_trunk_c3_x2365_mid/A 0.700} {clk_trunk_c3_x1704_mid/A 0.680}
 
 The router's markers after each route: detailed route 6, ECO round 1 193, round 2 96, final round 92. Each ECO route
-ended below 50 markers and its antenna round doubled them. Every marker of the final round was a short over the gate
-map SRAM at x 1,140 to 1,250 um, on Metal4 against the SRAM's obstruction and its supply pins, on six channel nets of
-round 1's long-net buffers (long_net_r1_27539, 27557, 27582, 27583, 27601 and 27609). Their drivers lie east of the
-SRAM and their loads in the channel below it. The incremental global route of each round, which may overflow, took
-them over the SRAM on Metal5 with Metal4 jogs between its tracks, where the SRAM blocks Metal4 (the guide of
-long_net_r1_27539 ran Metal4 from 2,282 to 2,362 um at x 1,152 um). The final fixes, which remove a supply via stack
-under a router short, then stopped::
+ended below 50 markers and its antenna round doubled them. 82 of the final round's 92 markers were shorts over the
+gate map SRAM at x 1,140 to 1,250 um, on Metal4 against the SRAM's obstruction and its supply pins, on six channel nets
+of round 1's long-net buffers (long_net_r1_27539, 27557, 27582, 27583, 27601 and 27609). The other ten were shorts to
+grid via stacks elsewhere, of the kind that the final fixes clear. The six nets' drivers lie east of the SRAM and their
+loads in the channel below it. Their routes went along the SRAM's north edge on Metal5 and came down across it with
+Metal4 jogs, where the SRAM blocks Metal4. The incremental global route of each round may overflow, and in the
+stage's first trial below the guide of long_net_r1_27539 ran Metal4 from 2,282 to 2,362 um over the SRAM at x 1,152
+um. The final fixes, which remove a supply via stack under a router short, then stopped::
 
     Error: final_fixes.tcl, 70 final fixes: no via stack of VSS under the short at (1139.9000, 2330.4350)
 
