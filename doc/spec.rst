@@ -416,7 +416,7 @@ takes 28,812 cycles in the workload run, which leaves 4% of the flyback. The lan
 the run record of the lane choice.
 
 Instances are counted one way throughout: the synthesized standard cells without buffers and tie cells, plus the 13
-macros and the 92 pads. The synthesis of the frozen RTL in run closure_rel12 counts 38,601 instances (38,496 standard
+macros and the 92 pads. The synthesis of the RTL in run closure_rel13 counts 38,608 instances (38,503 standard
 cells), and this is the chip's planned size against the 31,000 of the requirements. The function is neither cut nor
 padded to reach that figure. Placement adds the tie cells, which are shared by up to eight pins within 30 um (2,385 ties
 for 9,678 tied pins, mostly the reset pins of registers without a reset), and the clock tree, repair and hold buffers

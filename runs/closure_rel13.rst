@@ -133,6 +133,18 @@ The worst setup path is now the register file's read multiplexer (the APB slave'
 reg_rdata[7], func at slow), and the worst hold path the sensor input, as on release 1.2.
 
 
+Release run
+-----------
+
+release_rel13 is ``signoff run signoff/alabama_ldp.toml --release -D build=build/alabama_ldp -j 8 --out
+build/release_rel13`` on the same build, started once signoff_rel13 had written runs/signoff.csv (04:34 to 05:19
+UTC). Its record check compares the figures with that file. It prints::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS alabama_ldp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with ``release`` true in its report. Release 1.3 is commit 783100a.
+
 Checks of the mends
 -------------------
 

@@ -83,3 +83,4 @@ signoff_rel13a,2026-12-28,a2c6098,sign-off of the first final database (marker r
 signoff_rel13b,2026-12-28,9ba8236,sign-off of the second final database (two long-net buffer nets split; electrical failed on net20308 at 1.147 ns; stopped before its end),-,-,-,0,-,-
 closure_rel13_final,2026-12-28,783100a,final (marker route in two passes; figures of signoff_rel13: SIGNOFF PASS),0.204,0,0.099,0,0,960988
 ir_before_rel13,2026-12-28,783100a,power ir and slack (signoff run --only power;ir;slack on closure_rel13's fixed.odb ahead of the IR ECO: VDD 0.299%; VSS 0.200%),0.208,0,0.099,-,-,-
+release_rel13,2026-12-28,783100a,release (signoff run --release on closure_rel13's build: SIGNOFF PASS; 30 passed; release 1.3),0.204,0,0.099,0,0,960988

@@ -4,50 +4,50 @@ Alabama-LDP is a range-gated code accumulator for long-range coded SPAD lidar. I
 histograms the photon events of each scan line into twelve 512x32 banks, and during the scanner flyback correlates every
 histogram with the transmitted code, picks and interpolates the peaks, sends depths on an 8-bit result port and hands the
 64 fine gates of the next frame to the strongest coarse candidates. It is a full chip in IHP SG13G2: a 92-pad ring, a
-117.5 MHz core, 13 SRAM macros and 38,601 instances at the synthesis of run closure_rel12 (26 correlator lanes).
+117.5 MHz core, 13 SRAM macros and 38,608 instances at the synthesis of run closure_rel13 (26 correlator lanes).
 
 ![Routed chip](runs/final_chip.png)
 
-The picture is the final database of run closure_rel12, the build of **release 1.2** (commit d6c835e): `make signoff`
-from an empty build folder in a clean clone of main at cba6a7c, fast-forwarded to d6c835e during ECO round 1. The only
-build change between the two commits is flow/eco_final.tcl, which the final ECO round reads first, so every earlier
-stage has the same inputs at both (runs/closure_rel12.rst). clk_core reaches its registers through a buffered trunk
-down the column gap with 29 taps, and its 25 SRAM clock pins through a branch on a trunk tap of its own.
+The picture is the final database of run closure_rel13, the build of **release 1.3** (commit 783100a): `make signoff`
+from an empty build folder in a clean clone of main at c09ec81 up to the final ECO round, whose flow inputs are those
+of 783100a, and the new marker route stage in two passes on that build (runs/closure_rel13.rst). clk_core reaches its
+registers through a buffered trunk down the column gap with 29 taps, and its 25 SRAM clock pins through a branch on a
+trunk tap of its own.
 
 ## Targets and results
 
-The chip is **signed off**: signoff_rel12, the sign-off run of closure_rel12's build (recorded in runs/signoff.csv),
+The chip is **signed off**: signoff_rel13, the sign-off run of closure_rel13's build (recorded in runs/signoff.csv),
 ends SIGNOFF PASS with every check passed, `make signoff` ran every own script on the same build and exits 0, and the
-release run release_rel12 on that build ends SIGNOFF PASS. The table gives each target with its figure and run, all
-at commit d6c835e. Release 1.1 (commit 058b344, runs closure_ae3 and closure_empty) had the tree builder's own top
-levels, with clk_core's skew at 1.445 ns.
+release run release_rel13 on that build ends SIGNOFF PASS. The table gives each target with its figure and run, all
+at commit 783100a. Release 1.2 (commit d6c835e, runs closure_rel12 and release_rel12) had setup +0.307 ns and hold
++0.089 ns.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner | WNS >= 0 | +0.307 ns in func and mbist (fine_bank[2]'s modify_addr[0] to its SRAM's B_DIN[6]); shift +1.933 ns; release 1.1 +0.209 ns | signoff_rel12 |
-| Hold, every mode and corner | >= 0 | +0.089 ns at fast in every mode (sns_data[8] to the sensor link's data_q[8]); +0.246 ns at slow; release 1.1 +0.057 ns | signoff_rel12 |
-| Recovery and removal | >= 0 | met (recovery +1.933 ns, removal +0.280 ns at fast) | signoff_rel12 |
-| Clock pin slew, typical corner; port-register skew | <= 150 ps; sign-off's bars | met: every item of the clocks check passes (79.9 ps worst at typical) | signoff_rel12 |
-| Clock insertion and skew, slow corner (specification's targets) | clk_core 5.0 and 1.5 ns, clk_res 7.0 and 0.3 ns, clk_sns 2.0 and 0.3 ns, clk_apb 4.0 and 0.6 ns | met: clk_core 3.874 and 1.050 ns; clk_res 5.633 and 0.170 ns; clk_sns 1.010 and 0.022 ns; clk_apb 1.764 and 0.006 ns | closure_rel12 (flow/clock_report.tcl) |
-| SRAM clock lead, slow corner | 0.6 +- 0.12 ns | 0.591 ns | closure_rel12 (flow/clock_report.tcl) |
-| Clock-path slew, every pin of the clock network, every mode and corner | <= 0.5 ns | 0.364 ns worst (wire25594/A at slow); the res_clk pad's outside pin drives the board load (3.748 ns) and is excepted | closure_rel12 (flow/clock_report.tcl) |
-| Flyback readout | <= 30,000 cycles | 28,812 cycles | signoff_rel12 bench |
-| Lost events at full link rate | 0 | 0 | signoff_rel12 bench |
-| Static IR drop per rail at the virus power | <= 1.6% | VDD 0.240% (2.88 mV), VSS 0.184% (2.21 mV) at virus_events (77.59 mW), after the TopMetal2 ECO; 0.300% and 0.231% at 1.25 times the virus power against 2%; before the ECO VDD 0.311% and VSS 0.199% (runs/ir_hotspot.png, runs/ir_map.png) | signoff_rel12, ir_before |
-| Slew, capacitance, fanout | none over the limits | none in any mode or corner | signoff_rel12 |
-| Antenna | none | met | signoff_rel12 |
-| Hold buffers | < 10% of cell area | 2.74% (1,619 cells, trunk delay cells included) | closure_rel12 final (flow/hold_share.py) |
-| Core utilization | 53% at the floorplan | 53.0% floorplan, 56.8% placed, 59.2% final | closure_rel12 (flow/utilization.py) |
-| Instances | about 31,000 | 38,601 at synthesis (38,496 standard cells without buffers and ties, 13 macros, 92 pads) | closure_rel12 |
-| Die | at most 8,211,300 um2 | 3,020 x 2,700 um = 8,154,000 um2 | signoff_rel12 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20, 3 more proved equivalent (survivors 29, 96, 102, 107, 108 in tests/cases/README.rst) | signoff_rel12 |
-| Coverage | 90% lines and branches | 99.2% lines, 98.4% branches | signoff_rel12 |
-| Router markers, shorts | none | 0 shorts, 0 rule violations, 0 of 51,801 signal nets open in sign-off's routing check | signoff_rel12 |
-| Signal nets without wires | none | 0 of 51,729 (flow/route_opens.py) | closure_rel12 |
-| Global route overflow | 0 | 0 gcells | closure_rel12 |
-| DRC | clean | clean, density included (the kit's extra rules not run, as sign-off decides at this size) | signoff_rel12 |
-| RTL against the final netlist, equivalence, LVS | pass, pass, clean | pass, pass (7,752 registers), clean | signoff_rel12 |
-| Scan shift, memory BIST on the final netlist | pass | SCAN PASS (1,033 shift cycles), BIST PASS (all 13 macros), FOURSTATE PASS | closure_rel12 |
+| Setup, slow corner | WNS >= 0 | +0.204 ns in func and mbist (the APB slave's reg_addr[1] to the register file's reg_rdata[7]); shift +1.728 ns | signoff_rel13 |
+| Hold, every mode and corner | >= 0 | +0.099 ns at fast (sns_data[17] to the sensor link's data_q[17]) | signoff_rel13 |
+| Recovery and removal | >= 0 | met | signoff_rel13 |
+| Clock pin slew, typical corner; port-register skew | <= 150 ps; sign-off's bars | met: every item of the clocks check passes | signoff_rel13 |
+| Clock insertion and skew, slow corner (specification's targets) | clk_core 5.0 and 1.5 ns, clk_res 7.0 and 0.3 ns, clk_sns 2.0 and 0.3 ns, clk_apb 4.0 and 0.6 ns | met: clk_core 3.715 and 1.010 ns; clk_res 5.025 and 0.010 ns; clk_sns 1.011 and 0.136 ns; clk_apb 2.011 and 0.180 ns | closure_rel13 (flow/clock_report.tcl) |
+| SRAM clock lead, slow corner | 0.6 +- 0.12 ns | 0.525 ns | closure_rel13 (flow/clock_report.tcl) |
+| Clock-path slew, every pin of the clock network, every mode and corner | <= 0.5 ns | 0.369 ns worst (clkbuf_leaf_38 of fine_bank[2]'s gated clock, at slow); the res_clk pad's outside pin drives the board load (3.748 ns) and is excepted | closure_rel13 (flow/clock_report.tcl) |
+| Flyback readout | <= 30,000 cycles | 28,812 cycles | signoff_rel13 bench |
+| Lost events at full link rate | 0 | 0 | signoff_rel13 bench |
+| Static IR drop per rail at the virus power | <= 1.6% | VDD 0.229% (2.75 mV), VSS 0.183% (2.20 mV) at virus_events (78.34 mW), after the TopMetal2 ECO; 0.286% and 0.229% at 1.25 times the virus power against 2%; before the ECO VDD 0.299% and VSS 0.200% (runs/ir_hotspot.png, runs/ir_map.png) | signoff_rel13, ir_before_rel13 |
+| Slew, capacitance, fanout | none over the limits | none in any mode or corner | signoff_rel13 |
+| Antenna | none | met | signoff_rel13 |
+| Hold buffers | < 10% of cell area | 2.74% (1,638 cells, trunk delay cells included) | closure_rel13 final (flow/hold_share.py) |
+| Core utilization | 53% at the floorplan | 53.0% floorplan, 56.8% placed, 59.3% final | closure_rel13 (flow/utilization.py) |
+| Instances | about 31,000 | 38,608 at synthesis (standard cells without buffers and ties, 13 macros, 92 pads) | closure_rel13 |
+| Die | at most 8,211,300 um2 | 3,020 x 2,700 um = 8,154,000 um2 | signoff_rel13 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20, 3 more proved equivalent (survivors 29, 96, 102, 107, 108 in tests/cases/README.rst) | signoff_rel13 |
+| Coverage | 90% lines and branches | 99.2% lines, 98.4% branches | signoff_rel13 |
+| Router markers, shorts | none | 0 shorts, 0 rule violations, 0 of 51,911 signal nets open in sign-off's routing check | signoff_rel13 |
+| Signal nets without wires | none | 0 of 51,839 (flow/route_opens.py) | closure_rel13 |
+| Global route overflow | 0 | 0 gcells | closure_rel13 |
+| DRC | clean | clean, density included (the kit's extra rules not run, as sign-off decides at this size) | signoff_rel13 |
+| RTL against the final netlist, equivalence, crossings, LVS | pass, pass, pass, clean | pass, pass (7,752 registers), pass (12 items, the narrowed reset entry included), clean | signoff_rel13 |
+| Scan shift, memory BIST on the final netlist | pass | SCAN PASS (1,033 shift cycles), BIST PASS (all 13 macros), FOURSTATE PASS | closure_rel13 |
 
 Core rectangle (fixed at the RTL freeze): 2,346.72 um x 2,026.08 um, lower left at (336.48, 336.42) um. Die:
 3,020 um x 2,700 um.
@@ -77,7 +77,7 @@ the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make stitch` | eight scan chains, `stitch.odb`, `chains.rpt` |
 | `make cts` | clk_core trunk with its taps and the SRAM branch on a tap of its own, the other clock trees, hold repair |
 | `make groute` | macro detours, global route, setup repair on the routes, antenna diodes, fill |
-| `make route` | detailed route (`route.odb`), two ECO rounds on the extracted routes (`eco1.odb`, `eco2.odb`), a final ECO round on round 2's extraction for what still misses (`eco3.odb`, flow/eco_final.tcl), final fixes and the top-metal IR ECO (`final.odb`), routed timing reports |
+| `make route` | detailed route (`route.odb`), two ECO rounds on the extracted routes (`eco1.odb`, `eco2.odb`), a final ECO round on round 2's extraction for what still misses (`eco3.odb`, flow/eco_final.tcl), two passes that route the nets of router markers again and split nets near the slew limit (`eco4.odb`, `eco5.odb`, flow/eco_markers.tcl), final fixes and the top-metal IR ECO (`final.odb`), routed timing reports |
 | `make gds`, `make signoff` | GDS with seal ring (held to the die by `flow/seal_check.py`), the kit's metal fill and own Activ, GatPoly and metal fill (`flow/fill_feol.py`); the sign-off run (recorded in runs/signoff.csv) and the project's own scripts, clock targets included |
 | `make views`, `make pads` | hand-off views of the final database in `build/alabama_ldp/views`; the pad list doc/pads.rst |
 | `make floorplan-check`, `make stitch-check` | floorplan, pin-side, macro and chain targets |
@@ -93,39 +93,59 @@ Each stage saves a database under `build/alabama_ldp/` and reruns only when the 
 
 ## Status
 
-RTL freeze: the RTL of commit 4fd9946 (rtl/ unchanged since) is frozen, with the core rectangle and die above. Later RTL
-changes need a reason from a report, a review or a failing test.
+RTL freeze: the RTL of commit 4fd9946 was frozen with the core rectangle and die above. Commit c09ec81 changed it for
+two faults that a bench run and the crossings check show (below), and rtl/ is unchanged since. Later RTL changes need
+a reason from a report, a review or a failing test.
 
 Closed: the specification and interface (doc/), the reference model and cases, the protocol models, the whole RTL at
 full size, the testbench with its twelve runs, constraints by mode, the flow from synthesis to GDS with the routed ECO
 as scripted stages, scan stitching, coverage and mutants in CI, the hand-off views (`make views`, doc/pads.rst,
-doc/integration.rst), and every target in the table. Release 1.2 (d6c835e) closes the clock trunk: clk_core's buffered
-trunk is main's clock distribution, the SRAM clock pins have a trunk tap of their own whose lead the first routed ECO
-round can move earlier or later, the SDC limits every clock path to 0.5 ns and flow/clock_report.tcl holds the final
-layout to that limit at every pin of the clock network in every mode and corner, and to the lead's tolerance. The run
-records in runs/ tell how each class of the earlier sign-offs was closed.
+doc/integration.rst), and every target in the table. Release 1.2 (d6c835e) closed the clock trunk (clk_core's buffered
+trunk, the SRAM branch on a trunk tap of its own, the 0.5 ns clock-path limit held by flow/clock_report.tcl). Release
+1.3 (783100a, run closure_rel13) closes:
+
+- An indirect memory access against a BIST start: frame_ctrl stays in IDLE while the register file accepts or holds a
+  MEM_CMD access, so the access completes with its own word and the BIST starts after it. Before, a start from
+  mbist_start in the accepting cycle hung the APB bus or returned BIST data. The bench's mbist run sweeps the pin edge
+  across the transfer (fails at 2028dd2, passes since c09ec81).
+- The core-alive flag: the APB side's synchronizer takes rst_n as its data and has no clear, so the transfer state
+  machine sees both edges of the core reset through two apb_pclk flops. The reset crossing entry now covers the four
+  reset synchronizers alone, and the crossings check flags 2028dd2 and passes since c09ec81
+  (runs/crossings_core_alive.rst). An access starting in the two apb_pclk cycles before the APB side sees rst_n fall
+  ends with PSLVERR after at most three wait states (specification, Resets).
+- CI's floorplan check holds the starting utilization to 53% within one point, as `make signoff` does
+  (runs/floorplan_check.rst).
+- Documents: the allocation takes 1,784 cycles and the readout table follows from it, READOUT_CYCLES is about 28,810
+  at 26 lanes, mbist_done and mbist_fail are static levels, and six rules that were open are stated (MEM_CMD with
+  neither bit, the INIT after a BIST run, a pin high at reset release, acquisition after a fill, at most 64 valid
+  slots, a BIST start during an INIT that goes on to ACQUIRE).
+- A route stage of its own, flow/eco_markers.tcl in two passes after the final ECO round, routes the nets of router
+  markers again on a full global route and splits nets whose extraction reads over 0.9 ns. This build needed it for 92
+  shorts over the gate map SRAM and three nets over the 1.0 ns slew limit (runs/closure_rel13.rst).
 
 Open (signoff/pending has no row):
 
-- The release build started from an empty folder at cba6a7c and was fast-forwarded to d6c835e during ECO round 1
-  (runs/closure_rel12.rst). The stamps of every stage before the final ECO round are the same at both commits, but no
-  run of d6c835e from an empty build folder was made.
-- The routed lead (0.588 ns after the detailed route) was within its tolerance, so ECO round 1 left the SRAM branch
-  root where the clock tree stage had put it. The move itself was run only in a test session on run clock_trunk_a's
-  detailed route.
-- The detailed route took the gate map channel's spine net over 2,304 um of wire for a span of 940 um, and its two
-  eastern rib buffers read 0.88 ns. The final ECO round's split of its far loads brings them under the limit (0.364
-  ns is the worst clock network pin of the final layout), so the build needed one split. The spine net of each channel
-  still drives all five ribs.
-- Sign-off's electrical check does not judge the SDC's clock-path limit: it passed on run clock_trunk_a's final
-  database, where flow/clock_report.tcl found 11 pins over 0.5 ns. The own clock report is the check of that limit.
+- No run of 783100a from an empty build folder. closure_rel13's stages up to the final ECO round ran from an empty
+  folder at c09ec81, whose flow inputs for them are those of 783100a, and the marker stage's passes ran on that
+  build at 9c49e66 and 783100a (runs/closure_rel13.rst).
+- The incremental global route of the ECO rounds can overflow over the gate map SRAM, and each ECO route's antenna
+  round doubled its markers on this build (49 to 96, 46 to 92). The marker stage mends the result, not the cause, and
+  ECO round 1's long-net buffers still sit at their drivers.
+- The routed lead (0.559 ns at ECO round 1) was within its tolerance, so the round's move of the SRAM branch root did
+  not act on a build. The move was run only in a test session on run clock_trunk_a's detailed route.
+- The gate map channel's spine net still drives all five ribs of its channel, and the final ECO round splits its far
+  loads on every build so far (0.700 and 0.680 ns before the split on this one).
+- Sign-off's electrical check does not judge the SDC's clock-path limit (it passed a database with 11 clock pins over
+  0.5 ns), so the own clock report is the check of that limit.
 - Clock routes cannot cross a macro column vertically (Metal2 and Metal4 are blocked over the macros, and clocks
   route on Metal3 to Metal5), so the trunk's vertical runs are in the column gap and the strips.
 - The bank and register file regions of placement have no effect, since neither placer honours a region whose
   cells are not in a group (design review row 20, runs/place_pins.rst).
 - `signoff run --release` cannot be combined with `--record` in one run, so the release run follows the recorded
   sign-off run on the same build.
-- 38,601 instances against the planned 31,000, with LANES at the floor of 26 (specification, Readout time and lanes).
+- gatesim run by hand on the placed, unstitched database fails the apb_regs run from the all-ones start, at 2028dd2
+  as at c09ec81; the final netlists pass. The cause was not traced to its end (runs/closure_rel13.rst).
+- 38,608 instances against the planned 31,000, with LANES at the floor of 26 (specification, Readout time and lanes).
 
 ## Repository
 
