@@ -302,6 +302,29 @@ $(B)/final.gds: $(B)/gds.stamp
 	  -rd rules=$(KIT_KLAYOUT)/tech/drc/rule_decks/sg13g2_tech_default.json -rd top_cell=$(DESIGN) \
 	  > $(LOGS)/fill_feol.log 2>&1 || { tail -20 $(LOGS)/fill_feol.log; exit 1; }
 
+# Sign-off's DRC reads no cut inside a pad, so the pad ring, cut from the
+# GDS with what touches it, goes through the kit's main and maximal decks
+# here: on the final GDS at sign-off, and on the power grid stage in CI
+PAD_COUNT    := 92
+PAD_RING_DRC  = klayout -b -r flow/pad_ring_drc.py -rd gds=$(1) -rd top_cell=$(DESIGN) -rd margin_um=5 \
+  -rd expected_pads=$(PAD_COUNT) -rd out_dir=$(2) -rd drc_dir=$(KIT_KLAYOUT)/tech/drc \
+  -rd klayout_path=$(KIT_KLAYOUT) -rd threads=$(THREADS)
+
+$(B)/pdn.gds: $(B)/pdn.odb flow/pdn_def.tcl flow/gds.py
+	$(OPENROAD) flow/pdn_def.tcl > $(LOGS)/pdn_def.log 2>&1 || { tail -20 $(LOGS)/pdn_def.log; exit 1; }
+	klayout -b -r flow/gds.py \
+	  -rd tech_file=$(KIT_KLAYOUT)/tech/sg13g2.lyt -rd map_file=$(KIT_KLAYOUT)/tech/sg13g2.map \
+	  -rd def_file=$(B)/pdn.def -rd "lef_files=$(KIT_LEFS)" -rd "gds_files=$(KIT_GDS)" \
+	  -rd top_cell=$(DESIGN) -rd output=$@ > $(LOGS)/pdn_gds.log 2>&1 \
+	  || { tail -20 $(LOGS)/pdn_gds.log; exit 1; }
+
+.PHONY: pad-drc pad-drc-pdn
+pad-drc: $(B)/final.gds
+	$(call PAD_RING_DRC,$<,$(B)/pad_drc)
+
+pad-drc-pdn: $(B)/pdn.gds
+	$(call PAD_RING_DRC,$<,$(B)/pad_drc_pdn)
+
 runs/final_chip.png: $(B)/final.odb flow/final_picture.tcl
 	$(PICTURE) flow/final_picture.tcl > $(LOGS)/final_picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/final_picture.log; exit 1; }
@@ -322,7 +345,7 @@ stitch-check: $(B)/stitch.odb
 # ----------------------------------------------------------------------------
 
 SIGNOFF_OUT    := build/signoff_full
-SIGNOFF_CHECKS := signoff-run route-opens scan-sim bist-sim hold-share utilization clock-report ir-map fourstate floorplan-check
+SIGNOFF_CHECKS := signoff-run route-opens scan-sim bist-sim hold-share utilization clock-report ir-map fourstate floorplan-check pad-drc
 
 .PHONY: signoff signoff-run route-opens scan-sim hold-share utilization clock-report ir-map
 

@@ -108,7 +108,7 @@ No.  Failing case                                Severity  Fix                  
      into each macro (M1.b 1,572, M1.e 780,                                                          LVS of closure_rtl_k
      seven LVS contacts, NW.b at the corners).
 17   The seal ring's corner chamfers reach 44    serious   Pad ring 48 um from the die edge, die     Seal ring check of make
-     um in from the die edge, into the corner              3,020 x 2,700 um with the frozen core.    gds, sign-off LVS of
+     um in from the die edge, into the corner              3,020 x 2,710 um with the frozen core.    gds, sign-off LVS of
      pad cells at 41 um (LVS shorts).                                                                closure_rtl_k
 18   One tie cell per tied pin gave 9,678 tie    minor     Ties are shared by up to eight pins       closure_floorplan_h
      cells, a quarter of the instance count.               within 30 um (2,349 ties).                (place_repair log)

@@ -746,19 +746,21 @@ die edge. The die size follows from the two longest edges, on a 10 um grid.
 =========================  ====================================  ============
 Quantity                   Derivation                            Value (um)
 =========================  ====================================  ============
-South pad row              32 x 80 + 1 + 2 x 180                 2,921
-Die width                  2,921 + 2 x 48, rounded up            3,020
-West pad row               28 x 80 + 4 + 2 x 180                 2,604
-Die height                 2,604 + 2 x 48, rounded up            2,700
-Inside the pad ring        3,020 - 2 x 228 by 2,700 - 2 x 228    2,564 x 2,244
+South pad row              32 x 80 + 2 + 2 x 180                 2,922
+Die width                  2,922 + 2 x 48, rounded up            3,020
+West pad row               28 x 80 + 6 + 2 x 180                 2,606
+Die height                 2,606 + 2 x 48, rounded up            2,710
+Inside the pad ring        3,020 - 2 x 228 by 2,710 - 2 x 228    2,564 x 2,254
 =========================  ====================================  ============
 
-The 1 um and 4 um are I/O filler gaps between supply pads that would otherwise abut. The north edge (19 pads) and the
-east edge (13 pads) are filled out with I/O fillers. The die of 8.15 mm2 lies within the outline goal of 8.21 mm2.
+The 2 um and 6 um are 1 um I/O fillers between each supply pad and the pads beside it. The PDK's supply pads carry
+contacts and TopVia2 cuts close to their side edges, which break Cnt.b and TV2.b against an abutting pad. The north
+edge (19 pads) and the east edge (13 pads) are filled out with I/O fillers. The die of 8.18 mm2 lies within the
+outline goal of 8.21 mm2.
 
 The core rectangle is 2,346.72 x 2,026.08 um (4.75 mm2), fixed at RTL freeze at 53% utilization of cells and macros, and
 centred in the ring. The 13 macros cover 12 x 0.1507 + 0.0505 = 1.858 mm2 and the synthesized standard cells 0.66 mm2.
-The 109 um on each side and the 109 um above and below, between the core and the pads, carry the core power ring.
+The 109 um on each side, 112 um below and 116 um above, between the core and the pads, carry the core power ring.
 
 Rows stop 1 um short of every macro edge above and below, and one column gap (40 um) short of its sides. A row that ends
 on a macro edge runs its Metal1 rail and N-well into the macro's outline, against the macro's own Metal1 (M1.b, M1.e) and
@@ -828,7 +830,10 @@ Power grid and IR drop
 ======================
 
 The grid uses Metal5, TopMetal1 and TopMetal2 above the Metal1 rails. A core ring on TopMetal1 and TopMetal2 joins the
-core supply pads. TopMetal1 carries vertical stripes and TopMetal2 horizontal ones over the whole core. Metal5 straps
+core supply pads. The ring reaches each north and south pad through two 20 um straps, VDD on TopMetal2 and VSS on
+TopMetal1, each with a TopVia2 array onto the pad's own supply rail. A core VDD pad already joins its rail to its
+TopMetal2 with cuts of its own, so there the VDD strap lands on that metal without new cuts, which would overlap the
+pad's (TV2.a, TV2.b). TopMetal1 carries vertical stripes and TopMetal2 horizontal ones over the whole core. Metal5 straps
 run horizontally over the standard cells and over every macro, where they meet the macros' Metal4 supply pins (VDD!,
 VDDARRAY! and VSS!). The stripes are 10 um wide at a pitch of 100 um per net on both top layers. After routing, the
 TopMetal2 stripes are widened to 25 um and carried on to the ring where the other net leaves room, because the worst

@@ -97,13 +97,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Supply pads that would abut each other get a filler gap between them
+# A supply pad never abuts another pad. The contacts and TopVia2 cuts along
+# the edges of the kit's supply pads break Cnt.b and TV2.b against their
+# neighbours, so every pair with a supply pad in it gets an I/O filler
 proc edge_gaps {names supplies gap} {
   set gaps {}
   for {set i 0} {$i < [llength $names] - 1} {incr i} {
     set here  [expr {[lsearch -exact $supplies [lindex $names $i]] >= 0}]
     set there [expr {[lsearch -exact $supplies [lindex $names $i+1]] >= 0}]
-    lappend gaps [expr {$here && $there ? $gap : 0.0}]
+    lappend gaps [expr {$here || $there ? $gap : 0.0}]
   }
   lappend gaps 0.0
   return $gaps

@@ -93,6 +93,20 @@ proc rail_span {master pin_name} {
   error "pdn: [$master getName] has no $pin_name rail on TopMetal1"
 }
 
+# A pad whose own TopMetal2 covers its vdd rail (sg13g2_IOPadVdd) already
+# joins the two with TopVia2 cuts. New cuts there would overlap the pad's
+# (TV2.a, TV2.b), so the strap joins that pad by its TopMetal2 alone.
+proc rail_has_tm2 {master pin_name lo hi} {
+  foreach mpin [[$master findMTerm $pin_name] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] eq $::tm2 && [$box yMin] < $hi && [$box yMax] > $lo} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc ring_side {net edge} {
   set best ""
   foreach swire [$net getSWires] {
@@ -227,6 +241,7 @@ set strap [expr {round($pad_strap_width * $dbu)}]
 set core [$block getCoreArea]
 set pad_links 0
 set moved_straps 0
+set tm2_pads 0
 
 foreach edge {north south} {
   lassign [ring_side $vdd_net $edge] vdd_ring_lo vdd_ring_hi
@@ -281,14 +296,18 @@ foreach edge {north south} {
     set vss_x $vss_free
     lassign [close_gaps $vdd_net $tm2 $vdd_x [expr {$vdd_x + $strap}] {*}$vdd_strap] vdd_x1 vdd_x2
     odb::dbSBox_create $vdd_wire $tm2 $vdd_x1 [lindex $vdd_strap 0] $vdd_x2 [lindex $vdd_strap 1] STRIPE
-    via_array $vdd_wire $vdd_x [lindex $vdd_rail 0] [expr {$vdd_x + $strap}] [lindex $vdd_rail 1]
+    if {[rail_has_tm2 $master vdd $vdd_lo $vdd_hi]} {
+      incr tm2_pads
+    } else {
+      via_array $vdd_wire $vdd_x [lindex $vdd_rail 0] [expr {$vdd_x + $strap}] [lindex $vdd_rail 1]
+    }
     lassign [close_gaps $vss_net $tm1 $vss_x [expr {$vss_x + $strap}] {*}$vss_strap] vss_x1 vss_x2
     odb::dbSBox_create $vss_wire $tm1 $vss_x1 [lindex $vss_strap 0] $vss_x2 [lindex $vss_strap 1] STRIPE
     via_array $vss_wire $vss_x $vss_ring_lo [expr {$vss_x + $strap}] $vss_ring_hi
     incr pad_links
   }
 }
-puts "pdn: $pad_links north and south pads joined to the ring, $moved_straps with straps moved"
+puts "pdn: $pad_links north and south pads joined to the ring, $moved_straps with straps moved, $tm2_pads on the pad's own TopMetal2"
 
 # ----------------------------------------------------------------------------
 # Checks

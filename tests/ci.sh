@@ -35,6 +35,7 @@ step early           signoff run signoff/alabama_ldp.toml --early build/alabama_
 step floorplan-check make floorplan-check
 step stitch-check    make stitch-check
 step fourstate       make fourstate
+step pad-drc-pdn     make pad-drc-pdn
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -16,9 +16,13 @@ trunk tap of its own.
 
 ## Targets and results
 
-The chip is **signed off**: signoff_rel13, the sign-off run of closure_rel13's build (recorded in runs/signoff.csv),
-ends SIGNOFF PASS with every check passed, `make signoff` ran every own script on the same build and exits 0, and the
-release run release_rel13 on that build ends SIGNOFF PASS. The table gives each target with its figure and run, all
+Release 1.3 is **not clean**: its GDS breaks the kit's rules in the pad ring (Cnt.b where an I/O supply pad abuts
+a signal pad, TV2.a and TV2.b where the ring's straps put TopVia2 cuts over a core VDD pad's own), which sign-off's
+DRC does not read, since it takes the kit's pads as black boxes (runs/pad_ring_drc.rst). signoff_rel13, the sign-off
+run of closure_rel13's build (recorded in runs/signoff.csv), ends SIGNOFF PASS with every check passed, `make signoff`
+ran every own script on the same build and exits 0, and the release run release_rel13 on that build ends SIGNOFF
+PASS. The floorplan and power grid scripts on main mend the pad ring, but main has not yet been built to a GDS and
+signed off (Open, below). The table gives each target with its figure and run, all
 at commit 783100a. Release 1.2 (commit d6c835e, runs closure_rel12 and release_rel12) had setup +0.307 ns and hold
 +0.089 ns.
 
@@ -39,26 +43,27 @@ at commit 783100a. Release 1.2 (commit d6c835e, runs closure_rel12 and release_r
 | Hold buffers | < 10% of cell area | 2.74% (1,638 cells, trunk delay cells included) | closure_rel13 final (flow/hold_share.py) |
 | Core utilization | 53% at the floorplan | 53.0% floorplan, 56.8% placed, 59.3% final | closure_rel13 (flow/utilization.py) |
 | Instances | about 31,000 | 38,608 at synthesis (standard cells without buffers and ties, 13 macros, 92 pads) | closure_rel13 |
-| Die | at most 8,211,300 um2 | 3,020 x 2,700 um = 8,154,000 um2 | signoff_rel13 |
+| Die | at most 8,211,300 um2 | 3,020 x 2,700 um = 8,154,000 um2; on main's floorplan 3,020 x 2,710 um = 8,184,200 um2 | signoff_rel13; closure_r15 floorplan |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20, 3 more proved equivalent (survivors 29, 96, 102, 107, 108 in tests/cases/README.rst) | signoff_rel13 |
 | Coverage | 90% lines and branches | 99.2% lines, 98.4% branches | signoff_rel13 |
 | Router markers, shorts | none | 0 shorts, 0 rule violations, 0 of 51,911 signal nets open in sign-off's routing check | signoff_rel13 |
 | Signal nets without wires | none | 0 of 51,839 (flow/route_opens.py) | closure_rel13 |
 | Global route overflow | 0 | 0 gcells | closure_rel13 |
-| DRC | clean | clean, density included (the kit's extra rules not run, as sign-off decides at this size) | signoff_rel13 |
+| DRC | clean | sign-off's deck clean, density included (the kit's extra rules not run, as sign-off decides at this size); not clean in the pad ring, which sign-off does not read: 2,112 markers of the kit's main deck in the pad ring of release 1.3's power grid stage, none on main's (`make pad-drc-pdn`) | signoff_rel13; pad_ring_drc |
 | RTL against the final netlist, equivalence, crossings, LVS | pass, pass, pass, clean | pass, pass (7,752 registers), pass (12 items, the narrowed reset entry included), clean | signoff_rel13 |
 | Scan shift, memory BIST on the final netlist | pass | SCAN PASS (1,033 shift cycles), BIST PASS (all 13 macros), FOURSTATE PASS | closure_rel13 |
 
-Core rectangle (fixed at the RTL freeze): 2,346.72 um x 2,026.08 um, lower left at (336.48, 336.42) um. Die:
-3,020 um x 2,700 um.
+Core rectangle (fixed at the RTL freeze): 2,346.72 um x 2,026.08 um. On main's floorplan its lower left corner is at
+(336.48, 340.20) um in a die of 3,020 um x 2,710 um (release 1.3: (336.48, 336.42) um in 3,020 um x 2,700 um).
 
 ## Test command
 
     make ci
 
 This runs the sign-off checks of the sources (`signoff run signoff/alabama_ldp.toml --only lock,design,bench,coverage,mutants`),
-the flow through placement, `signoff run --early` on the placed database, the floorplan and chain checks, and the
-four-state simulation, and ends with a line `N passed, M failed`. CI calls it from `.ci/run`, which first installs the
+the flow through placement, `signoff run --early` on the placed database, the floorplan and chain checks, the
+four-state simulation and the kit's DRC decks on the pad ring of the power grid stage (`make pad-drc-pdn`), and ends
+with a line `N passed, M failed`. CI calls it from `.ci/run`, which first installs the
 Debian packages it needs.
 
 ## Tools
@@ -81,6 +86,7 @@ the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make gds`, `make signoff` | GDS with seal ring (held to the die by `flow/seal_check.py`), the kit's metal fill and own Activ, GatPoly and metal fill (`flow/fill_feol.py`); the sign-off run (recorded in runs/signoff.csv) and the project's own scripts, clock targets included |
 | `make views`, `make pads` | hand-off views of the final database in `build/alabama_ldp/views`; the pad list doc/pads.rst |
 | `make floorplan-check`, `make stitch-check` | floorplan, pin-side, macro and chain targets |
+| `make pad-drc`, `make pad-drc-pdn` | the kit's main and maximal DRC decks on the pad ring cut from the final GDS, or from the power grid stage's (flow/pad_ring_drc.py), where sign-off reads no cut inside a pad |
 | `make fourstate`, `make scan-sim`, `make bist-sim` | four-state reset simulation, scan shift, memory BIST on a netlist |
 | `make model` | Murphi models of the bank pipeline and the phase handoff (outside CI) |
 | `make ir-maps`, `make worst-paths` | IR maps before and after the IR ECO (runs/ir_hotspot.png, runs/ir_map.png) and the worst sign-off paths of each mode (runs/), after `make signoff` |
@@ -123,7 +129,17 @@ trunk, the SRAM branch on a trunk tap of its own, the 0.5 ns clock-path limit he
   markers again on a full global route and splits nets whose extraction reads over 0.9 ns. This build needed it for 92
   shorts over the gate map SRAM and three nets over the 1.0 ns slew limit (runs/closure_rel13.rst).
 
-Open (signoff/pending has no row):
+Open (signoff/pending has one 'tool:' row, the pad ring's DRC):
+
+- Release 1.3's GDS breaks Cnt.b, TV2.a and TV2.b in the pad ring (above). Main puts a 1 um I/O filler between
+  every supply pad and its neighbours, which makes the die 10 um taller, and lets the VDD strap land on a core VDD
+  pad's own TopMetal2 without cuts. The kit's decks find no marker in main's pad ring at the power grid stage. Run
+  closure_r15, main's first build from an empty folder with these scripts, had reached the detailed route when this
+  was written, with 22 gcells of overflow at global route (0 on closure_rel13). Its final GDS has not been checked
+  and main is not signed off.
+- Sign-off's DRC takes the kit's pads as black boxes and reads no cut inside them, so `make pad-drc` (part of `make
+  signoff`) runs the kit's main and maximal decks on the pad ring instead. The maximal deck has not been run on the
+  core of any build.
 
 - No run of 783100a from an empty build folder. closure_rel13's stages up to the final ECO round ran from an empty
   folder at c09ec81, whose flow inputs for them are those of 783100a, and the marker stage's passes ran on that
