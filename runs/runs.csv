@@ -84,3 +84,6 @@ signoff_rel13b,2026-12-28,9ba8236,sign-off of the second final database (two lon
 closure_rel13_final,2026-12-28,783100a,final (marker route in two passes; figures of signoff_rel13: SIGNOFF PASS),0.204,0,0.099,0,0,960988
 ir_before_rel13,2026-12-28,783100a,power ir and slack (signoff run --only power;ir;slack on closure_rel13's fixed.odb ahead of the IR ECO: VDD 0.299%; VSS 0.200%),0.208,0,0.099,-,-,-
 release_rel13,2026-12-28,783100a,release (signoff run --release on closure_rel13's build: SIGNOFF PASS; 30 passed; release 1.3),0.204,0,0.099,0,0,960988
+pad_ring_rel13,2026-12-28,d372b45,pad ring DRC on the power grid stage of release 1.3's scripts (make pad-drc-pdn's script: kit main deck Cnt.b 164; TV2.a 448; TV2.b 1500; maximal deck 0),-,-,-,-,2112,-
+pad_ring_r15,2026-12-28,48fca4f,pad ring DRC on the power grid stage (make pad-drc-pdn: main and maximal decks clean),-,-,-,-,0,-
+closure_r15_groute,2026-12-28,48fca4f,global route (after its setup repair; die 3020 x 2710 um; empty build folder),-1.69,-3.03,-,22,-,-

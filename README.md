@@ -49,7 +49,7 @@ at commit 783100a. Release 1.2 (commit d6c835e, runs closure_rel12 and release_r
 | Router markers, shorts | none | 0 shorts, 0 rule violations, 0 of 51,911 signal nets open in sign-off's routing check | signoff_rel13 |
 | Signal nets without wires | none | 0 of 51,839 (flow/route_opens.py) | closure_rel13 |
 | Global route overflow | 0 | 0 gcells | closure_rel13 |
-| DRC | clean | sign-off's deck clean, density included (the kit's extra rules not run, as sign-off decides at this size); not clean in the pad ring, which sign-off does not read: 2,112 markers of the kit's main deck in the pad ring of release 1.3's power grid stage, none on main's (`make pad-drc-pdn`) | signoff_rel13; pad_ring_drc |
+| DRC | clean | sign-off's deck clean, density included (the kit's extra rules not run, as sign-off decides at this size); not clean in the pad ring, which sign-off does not read: 2,112 markers of the kit's main deck in the pad ring of release 1.3's power grid stage, none on main's (`make pad-drc-pdn`) | signoff_rel13; pad_ring_rel13, pad_ring_r15 |
 | RTL against the final netlist, equivalence, crossings, LVS | pass, pass, pass, clean | pass, pass (7,752 registers), pass (12 items, the narrowed reset entry included), clean | signoff_rel13 |
 | Scan shift, memory BIST on the final netlist | pass | SCAN PASS (1,033 shift cycles), BIST PASS (all 13 macros), FOURSTATE PASS | closure_rel13 |
 
