@@ -21,8 +21,8 @@ a signal pad, TV2.a and TV2.b where the ring's straps put TopVia2 cuts over a co
 DRC does not read, since it takes the kit's pads as black boxes (runs/pad_ring_drc.rst). signoff_rel13, the sign-off
 run of closure_rel13's build (recorded in runs/signoff.csv), ends SIGNOFF PASS with every check passed, `make signoff`
 ran every own script on the same build and exits 0, and the release run release_rel13 on that build ends SIGNOFF
-PASS. The floorplan and power grid scripts on main mend the pad ring, but main has not yet been built to a GDS and
-signed off (Open, below). The table gives each target with its figure and run, all
+PASS. The floorplan and power grid scripts on main mend the pad ring. Main's build, closure_r15, has a clean pad ring
+but misses setup by 0.126 ns and two other targets, so main is not signed off (Open, below). The table gives each target with its figure and run, all
 at commit 783100a. Release 1.2 (commit d6c835e, runs closure_rel12 and release_rel12) had setup +0.307 ns and hold
 +0.089 ns.
 
@@ -49,7 +49,7 @@ at commit 783100a. Release 1.2 (commit d6c835e, runs closure_rel12 and release_r
 | Router markers, shorts | none | 0 shorts, 0 rule violations, 0 of 51,911 signal nets open in sign-off's routing check | signoff_rel13 |
 | Signal nets without wires | none | 0 of 51,839 (flow/route_opens.py) | closure_rel13 |
 | Global route overflow | 0 | 0 gcells | closure_rel13 |
-| DRC | clean | sign-off's deck clean, density included (the kit's extra rules not run, as sign-off decides at this size); not clean in the pad ring, which sign-off does not read: 2,112 markers of the kit's main deck in the pad ring of release 1.3's power grid stage, none on main's (`make pad-drc-pdn`) | signoff_rel13; pad_ring_rel13, pad_ring_r15 |
+| DRC | clean | sign-off's deck clean, density included (the kit's extra rules not run, as sign-off decides at this size); not clean in the pad ring, which sign-off does not read: 2,112 markers of the kit's main deck in the pad ring of release 1.3's power grid stage, none on main's, at the power grid stage (`make pad-drc-pdn`) and in closure_r15's final GDS (`make pad-drc`, both decks) | signoff_rel13; pad_ring_rel13, pad_ring_r15, closure_r15 |
 | RTL against the final netlist, equivalence, crossings, LVS | pass, pass, pass, clean | pass, pass (7,752 registers), pass (12 items, the narrowed reset entry included), clean | signoff_rel13 |
 | Scan shift, memory BIST on the final netlist | pass | SCAN PASS (1,033 shift cycles), BIST PASS (all 13 macros), FOURSTATE PASS | closure_rel13 |
 
@@ -129,14 +129,16 @@ trunk, the SRAM branch on a trunk tap of its own, the 0.5 ns clock-path limit he
   markers again on a full global route and splits nets whose extraction reads over 0.9 ns. This build needed it for 92
   shorts over the gate map SRAM and three nets over the 1.0 ns slew limit (runs/closure_rel13.rst).
 
-Open (signoff/pending has one 'tool:' row, the pad ring's DRC):
+Open (signoff/pending lists the pad ring's DRC as a 'tool:' row and closure_r15's misses):
 
 - Release 1.3's GDS breaks Cnt.b, TV2.a and TV2.b in the pad ring (above). Main puts a 1 um I/O filler between
   every supply pad and its neighbours, which makes the die 10 um taller, and lets the VDD strap land on a core VDD
-  pad's own TopMetal2 without cuts. The kit's decks find no marker in main's pad ring at the power grid stage. Run
-  closure_r15, main's first build from an empty folder with these scripts, had reached the detailed route when this
-  was written, with 22 gcells of overflow at global route (0 on closure_rel13). Its final GDS has not been checked
-  and main is not signed off.
+  pad's own TopMetal2 without cuts. Run closure_r15 built main (48fca4f) from an empty folder to GDS: the kit's main
+  and maximal decks find no marker in its pad ring (`make pad-drc`), but its sign-off run signoff_r15 fails setup
+  by 0.126 ns in func and mbist (the register file's read mux), antenna on one net of the marker stage (ratio 236
+  against 200), and the clock report misses clk_apb's skew (0.611 ns against 0.600 ns). No ECO round was run for
+  them, so main is not signed off, and the three stand in signoff/pending (runs/closure_r15.rst,
+  runs/closure_r15_chip.png).
 - Sign-off's DRC takes the kit's pads as black boxes and reads no cut inside them, so `make pad-drc` (part of `make
   signoff`) runs the kit's main and maximal decks on the pad ring instead. The maximal deck has not been run on the
   core of any build.
