@@ -44,10 +44,17 @@ clk_core skew and insertion, slow           1.010 and 3.715 ns          1.299 an
 clk_apb skew, slow (target 0.600 ns)        0.180 ns                    0.611 ns
 SRAM clock lead (0.600 +- 0.120 ns)         0.525 ns                    0.605 ns
 Worst clock network pin (limit 0.500 ns)    0.369 ns                    0.436 ns
+Hold, every mode and corner (sign-off)      +0.099 ns                   +0.106 ns
+IR drop at the virus power, VDD and VSS     0.229 and 0.183%            0.232 and 0.194%
 Hold buffers (under 10%)                    2.74%                       2.61%
 Utilization: floorplan, placed, final       53.0, 56.8, 59.3%           53.0, 56.8, 59.2%
 Signal nets without wires                   0 of 51,839                 0 of 51,710
 ==========================================  ==========================  ==========================
+
+signoff_r15 ended SIGNOFF FAIL with 27 checks passed, DRC and LVS among them, and antenna, slack and record failed.
+Hold is +0.106 ns, power 78.16 mW, and the static drop at the virus power VDD 0.232% and VSS 0.194%. The record
+check compares the run with runs/signoff.csv, which still holds release 1.3's sign-off (setup +0.204 ns, 3,540
+excepted endpoints against 3,532 here), since this run was made without ``--record``.
 
 Sign-off's slack check::
 
@@ -76,5 +83,5 @@ Not done
 --------
 
 No ECO round was run for the three misses, so main is not signed off. They stand in signoff/pending with these
-figures. ``make pad-drc`` ran both decks on the final GDS's pad ring, and neither found a marker. The scan and
+figures, and so does the record check. ``make pad-drc`` ran both decks on the final GDS's pad ring, and neither found a marker. The scan and
 BIST simulations of the final netlist were not run on this build.

@@ -134,10 +134,12 @@ Open (signoff/pending lists the pad ring's DRC as a 'tool:' row and closure_r15'
 - Release 1.3's GDS breaks Cnt.b, TV2.a and TV2.b in the pad ring (above). Main puts a 1 um I/O filler between
   every supply pad and its neighbours, which makes the die 10 um taller, and lets the VDD strap land on a core VDD
   pad's own TopMetal2 without cuts. Run closure_r15 built main (48fca4f) from an empty folder to GDS: the kit's main
-  and maximal decks find no marker in its pad ring (`make pad-drc`), but its sign-off run signoff_r15 fails setup
-  by 0.126 ns in func and mbist (the register file's read mux), antenna on one net of the marker stage (ratio 236
-  against 200), and the clock report misses clk_apb's skew (0.611 ns against 0.600 ns). No ECO round was run for
-  them, so main is not signed off, and the three stand in signoff/pending (runs/closure_r15.rst,
+  and maximal decks find no marker in its pad ring (`make pad-drc`), but its sign-off run signoff_r15 (27 checks
+  passed, DRC and LVS among them, hold +0.106 ns, VDD drop 0.232%) fails setup by 0.126 ns in func and mbist (the
+  register file's read mux) and antenna on one net of the marker stage (ratio 236 against 200), and the clock
+  report misses clk_apb's skew (0.611 ns against 0.600 ns). Its record check fails too, since runs/signoff.csv still
+  holds release 1.3's sign-off. No ECO round was run for
+  them, so main is not signed off, and the four stand in signoff/pending (runs/closure_r15.rst,
   runs/closure_r15_chip.png).
 - Sign-off's DRC takes the kit's pads as black boxes and reads no cut inside them, so `make pad-drc` (part of `make
   signoff`) runs the kit's main and maximal decks on the pad ring instead. The maximal deck has not been run on the
