@@ -158,7 +158,7 @@ $(B)/groute.stamp: $(B)/cts.odb FORCE
 $(B)/droute.stamp: $(B)/groute.odb FORCE
 	@$(STAMP) $@ $< flow/droute.tcl flow/views.tcl "$(CONFIG):Kit views,Routing"
 
-ECO_FILES := $(SDC_ALL) flow/eco.tcl flow/eco_route.tcl flow/port_layer.tcl flow/extract.tcl flow/read_constraints.tcl flow/views.tcl \
+ECO_FILES := $(SDC_ALL) flow/eco.tcl flow/eco_route.tcl flow/antenna_buffers.tcl flow/port_layer.tcl flow/extract.tcl flow/read_constraints.tcl flow/views.tcl \
   "$(CONFIG):Kit views,Synthesis,Placement,Clock tree,Routing,Routed ECO"
 
 $(B)/eco1.stamp: $(B)/route.odb $(B)/route.spef FORCE
@@ -169,16 +169,16 @@ $(B)/eco2.stamp: $(B)/eco1.odb $(B)/eco1.spef FORCE
 
 $(B)/eco3.stamp: $(B)/eco2.odb $(B)/eco2.spef FORCE
 	@$(STAMP) $@ $(B)/eco2.odb $(B)/eco2_slow.spef $(B)/eco2_fast.spef $(B)/eco2_drc.rpt $(SDC_ALL) flow/eco_final.tcl \
-	  flow/eco_route.tcl flow/port_layer.tcl flow/extract.tcl flow/read_constraints.tcl flow/views.tcl \
+	  flow/eco_route.tcl flow/antenna_buffers.tcl flow/port_layer.tcl flow/extract.tcl flow/read_constraints.tcl flow/views.tcl \
 	  "$(CONFIG):Kit views,Synthesis,Placement,Clock tree,Routing,Routed ECO,Final ECO"
 
 $(B)/markers.stamp: $(B)/eco3.odb $(B)/eco3.spef FORCE
-	@$(STAMP) $@ $< $(B)/eco3_slow.spef $(B)/eco3_fast.spef $(B)/eco3_drc.rpt $(SDC_ALL) flow/eco_markers.tcl \
+	@$(STAMP) $@ $< $(B)/eco3_slow.spef $(B)/eco3_fast.spef $(B)/eco3_drc.rpt $(SDC_ALL) flow/eco_markers.tcl flow/antenna_buffers.tcl \
 	  flow/read_constraints.tcl flow/views.tcl "$(CONFIG):Kit views,Routing,Routed ECO"
 
 # A second pass of the same stage takes what the first one's route disturbed
 $(B)/markers2.stamp: $(B)/eco4.odb $(B)/eco4.spef FORCE
-	@$(STAMP) $@ $< $(B)/eco4_slow.spef $(B)/eco4_fast.spef $(B)/eco4_drc.rpt $(SDC_ALL) flow/eco_markers.tcl \
+	@$(STAMP) $@ $< $(B)/eco4_slow.spef $(B)/eco4_fast.spef $(B)/eco4_drc.rpt $(SDC_ALL) flow/eco_markers.tcl flow/antenna_buffers.tcl \
 	  flow/read_constraints.tcl flow/views.tcl "$(CONFIG):Kit views,Routing,Routed ECO"
 
 $(B)/final_fixes.stamp: $(B)/eco5.odb FORCE

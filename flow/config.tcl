@@ -462,6 +462,15 @@ set final_eco_dont_use       {sg13g2_buf_1}
 # flow's own timing while its hold slack read 0.73 ns at the fast corner
 set final_eco_hold_ladder    {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 
+# A logic gate on a path short of eco_setup_margin whose stage takes
+# longer than final_eco_weak_delay after the first pass gets a buffer of
+# its own for its net, on the worst final_eco_weak_paths endpoints
+# (eco_final.tcl). The figure lies below the 0.55 ns of the fastest of
+# the three stages that closure_r15's final round left on its worst path.
+set final_eco_weak_delay     0.40
+set final_eco_weak_paths     50
+set final_eco_weak_buffer    sg13g2_buf_4
+
 # Clock nets are left alone by repair_design. A clock buffer whose net
 # reads a load slew over this figure at any corner gets a second, larger
 # buffer beside it for the loads over it (see eco_final.tcl). The figure is

@@ -329,6 +329,55 @@ proc recover_hold_buffers {} {
 recover_hold_buffers
 estimate_changed_nets
 
+# Logic gates that sizing cannot speed up enough, mostly because the kit
+# has no larger cell (sg13g2_nand3_1, sg13g2_nand4_1), each get a buffer
+# beside them that drives their whole net. On run closure_r15 the
+# register file's read mux kept three such stages at 0.55 to 1.16 ns after
+# both passes (0.039 to 0.047 pF of wire to the next cell), and sign-off
+# missed setup by 0.126 ns on them. The step runs between the passes, on
+# the worst final_eco_weak_paths endpoints short of eco_setup_margin, for
+# every stage of their paths over final_eco_weak_delay.
+proc buffer_weak_drivers {} {
+  set weak [dict create]
+  set ends [find_timing_paths -path_delay max -group_path_count $::final_eco_weak_paths -endpoint_path_count 1 \
+    -slack_max $::eco_setup_margin -sort_by_slack]
+  foreach path_end $ends {
+    set input_arrival ""
+    foreach point [get_property $path_end points] {
+      set pin     [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {[get_property $pin direction] ne "output"} {
+        set input_arrival $arrival
+        continue
+      }
+      set cell [get_property [get_cells -of_objects $pin] ref_name]
+      if {$input_arrival eq "" || [regexp {^sg13g2_(buf|inv|dlygate|s?df|dl|s?lgcp)} $cell]} {
+        continue
+      }
+      set delay [expr {$arrival - $input_arrival}]
+      if {$delay > $::final_eco_weak_delay && ![dict exists $weak [get_full_name $pin]]} {
+        dict set weak [get_full_name $pin] [list $pin $cell $delay [get_property $path_end slack]]
+      }
+    }
+  }
+  set count 0
+  dict for {name entry} $weak {
+    lassign $entry pin cell delay slack
+    set net [get_nets -of_objects $pin]
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell $::final_eco_weak_buffer -net $net \
+      -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+      -buffer_name weak_drive_ -net_name weak_drive_net_
+    puts [format "eco final: weak driver %s (%s) %.3f ns on a path at %.3f ns buffered" $name $cell $delay $slack]
+    incr count
+  }
+  puts "eco final: [llength $ends] endpoints short of $::eco_setup_margin ns, $count weak drivers buffered"
+}
+
 # Pin swaps are left out: a swapped net loses its extraction and is
 # estimated from its Steiner tree, and on run closure_alloc2 seven swaps
 # took this round's worst setup from -0.134 to +0.054 ns on those
@@ -347,6 +396,10 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   repair_timing -hold -hold_margin $hold_margin
   place_hold_buffers
   estimate_changed_nets
+  if {$pass == 1} {
+    buffer_weak_drivers
+    estimate_changed_nets
+  }
   puts "eco final: pass $pass done"
   report_worst_slack -max
   report_worst_slack -min

@@ -211,14 +211,30 @@ detailed_route \
   -droute_end_iter $eco_route_passes \
   -verbose 1
 
-set left 0
-if {[file exists $build_dir/${marker_out}_drc.rpt]} {
-  set handle [open $build_dir/${marker_out}_drc.rpt]
-  set left [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
+proc marker_count {} {
+  set path $::build_dir/${::marker_out}_drc.rpt
+  set count 0
+  if {[file exists $path]} {
+    set handle [open $path]
+    set count [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+  }
+  return $count
 }
 set antenna_count [check_antennas]
-puts "eco markers: [dict size $nets] nets routed again, $left DRC markers, $antenna_count antenna violations"
+puts "eco markers: [dict size $nets] nets routed again, [marker_count] DRC markers, $antenna_count antenna violations"
+
+# The long nets that this stage splits and routes again can break the
+# antenna rule, and on run closure_r15 sign-off failed on one of them
+# (marker_split_net_28077, ratio 236.29 on Metal4), which no later stage
+# repairs. Violated pins get the ECO rounds' antenna buffers.
+if {$antenna_count > 0} {
+  source flow/antenna_buffers.tcl
+  set buffers [insert_antenna_buffers $build_dir/${marker_out}_antenna.rpt antenna_buf_$marker_out \
+    $build_dir/${marker_out}_drc.rpt]
+  set antenna_count [check_antennas]
+  puts "eco markers: $buffers antenna buffers, [marker_count] DRC markers, $antenna_count antenna violations"
+}
 
 write_db      $build_dir/$marker_out.odb
 write_def     $build_dir/$marker_out.def

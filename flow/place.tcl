@@ -206,4 +206,47 @@ if {$synchronizer == 0} {
 }
 puts "place: $synchronizer cells of the APB reset synchronizer moved to the APB slave"
 
+# ----------------------------------------------------------------------------
+# Synchronizer first stages
+# ----------------------------------------------------------------------------
+
+# Global placement draws a synchronizer's first stage towards the domain
+# that drives it. On run closure_r15 the first stage of the APB slave's
+# u_sync_alive sat 850 um north of its second stage, in the macro field,
+# and its clk_apb leaf came 0.56 ns after the slave's other registers
+# (skew 0.611 ns against 0.600 ns). A first stage more than
+# sync_stage_distance from its second stage is moved onto it with its tie
+# cells, and legalization sets them side by side.
+set sync_stage_distance 30.0
+set by_name [dict create]
+foreach inst [$block getInsts] {
+  dict set by_name [plain $inst] $inst
+}
+set first_stages 0
+set moved_stages 0
+dict for {name inst} $by_name {
+  if {![regexp {^(.*)/stage1((\[[0-9]+\])?_reg)$} $name -> unit bit]} {
+    continue
+  }
+  if {![dict exists $by_name "$unit/stage2$bit"]} {
+    error "place: no second stage for $name"
+  }
+  incr first_stages
+  lassign [[dict get $by_name "$unit/stage2$bit"] getLocation] x y
+  lassign [$inst getLocation] first_x first_y
+  set distance [expr {(abs($x - $first_x) + abs($y - $first_y)) / double($dbu)}]
+  if {$distance <= $sync_stage_distance} {
+    continue
+  }
+  foreach cell [dict keys $by_name "[string map {[ \\[ ] \\]} $name]*"] {
+    [dict get $by_name $cell] setLocation $x $y
+  }
+  puts [format "place: %s moved %.0f um onto its second stage" $name $distance]
+  incr moved_stages
+}
+if {$first_stages == 0} {
+  error "place: no synchronizer first stages"
+}
+puts "place: $moved_stages of $first_stages synchronizer first stages moved"
+
 write_db $build_dir/global.odb
