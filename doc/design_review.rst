@@ -66,7 +66,7 @@ No.  Failing case                                Severity  Fix                  
 8    The interrupt was set from core status      minor     A level from the register file,           apb_regs (irq after
      but registered on clk_apb without a                   synchronized into clk_apb and             each source), sign-off
      synchronizer.                                         registered, listed among the crossings.   crossings check
-9    A 2.65 mm die left 25 um at each end of     minor     Die about 3.01 mm x 2.69 mm, derived      Floorplan check in CI,
+9    A 2.65 mm die left 25 um at each end of     minor     Die about 3.02 mm x 2.71 mm, derived      Floorplan check in CI,
      the west pad row, but the seal ring needs             from the pad rows and the seal ring.      sign-off DRC
      about 41 um.
 10   BIST on all 13 macros at once draws about   minor     BIST and fill work one channel row of     mbist, compared with

@@ -9,7 +9,7 @@ Alabama-LDP integration notes
 Chip
 ====
 
-Alabama-LDP is delivered as a pad-limited die of about 3.01 mm x 2.69 mm in IHP SG13G2, with seal ring and fill. It
+Alabama-LDP is delivered as a pad-limited die of about 3.02 mm x 2.71 mm in IHP SG13G2, with seal ring and fill. It
 has 92 pads in the order of the previous part, so the board and the sensor flex cable carry over unchanged. The sensor
 link is on the west edge, the result port on the east edge, the APB on the south edge and the clocks, resets and test
 pins on the north edge. The order of each edge is given in the Alabama-LDP interface specification, section Pads, and

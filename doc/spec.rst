@@ -492,7 +492,8 @@ and also clocks the gate allocator in the north-west strip, across the gate map'
 of the gate are cut from the picker's tree and fed through a path of buffers of their own from the gate, one every
 600 um at most, with the leaves grouped by x (at most eight and 200 um wide) under a buffer each. The APB reset
 synchronizer is placed at the APB slave's centre, so that its registers sit on clk_apb's tree beside the registers
-that they reset.
+that they reset. The first stage of every synchronizer is placed beside its second stage, so that both hang on the
+same part of their clock's tree.
 
 The 25 SRAM clock pins hang on a branch of their own, which leads the bank registers. The branch starts at the SRAM
 tap, one buffer after the spine buffer of the channel of fine banks 4 to 7 and ahead of the register taps and their
@@ -818,9 +819,9 @@ held bank cells, the rest of those cells lay across the macros, and fine_bank[2]
 of its macro. Made into groups, the regions stopped global placement (GPL-0305). With the cells moved into their
 regions after global placement, the register file missed setup by 6 ns at placement, and with the bank cells alone
 moved in, legalization piled them at the channel ends and placed setup fell to -2.60 ns (run place_banks_b). The
-routed ECO places the buffer of a net to one SRAM pin in front of the pin. Moving each such driver in front of its
-pin after global placement (run place_pins_a) left no SRAM input driver more than 150 um away (395 before) at +0.23
-ns of placed setup, and is built on the branch closure-u, not yet on main.
+routed ECO places the buffer of a net to one SRAM pin in front of the pin. Placement itself does not move those
+drivers: moving each in front of its pin after global placement (run place_pins_a) left no SRAM input driver more
+than 150 um away (395 before) at +0.23 ns of placed setup, but it is not part of the flow.
 
 The event broadcast enters each channel at its west end and the read data leaves at its east end. Signals use Metal1 to
 Metal5, and the macros block Metal1 to Metal4, so nothing crosses the field vertically.
