@@ -187,8 +187,8 @@ proc design_is_routed {args} {
 # loads (run closure_ae) brought the SRAM branch's nearest SRAM from 2.025
 # to 1.820 ns and clk_core's skew over its target, and a second buffer of
 # the same sg13g2_buf_8 (run closure_ae2) left the gate map SRAM's leaf at
-# 1.072 ns on its route. Where every load is over the figure, the net is
-# left and logged: a larger driver is never used.
+# 1.072 ns on its route. Where every load is over the figure, a repeater
+# takes them halfway along: a larger driver is never used.
 proc repair_clock_slews {} {
   set split 0
   set left  0
@@ -252,13 +252,42 @@ proc repair_clock_slews {} {
       puts "eco final: clock net [plain_name $net]: [llength $over] of [llength $loads] loads over the slew figure moved to clk_far_$count ($cell, $place $master): $names"
       incr split
     } else {
-      puts "eco final: clock net [plain_name $net] left: every load over the slew figure: $names"
+      # Every load is over the figure, so the wire itself is too long: a
+      # repeater of the driver's own cell halfway to the loads' centre takes
+      # them. On run closure_r16 the peak picker's clock gate, which the tree
+      # builder had moved 1,063 um from where the trunk gave it its tap, read
+      # 0.808 ns at its one load behind a route round the top macro row.
+      set count    [incr ::clock_mid_count]
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set mid_x    [expr {round(($driver_x + $sum_x / [llength $loads]) / 2.0)}]
+      set mid_y    [expr {round(($driver_y + $sum_y / [llength $loads]) / 2.0)}]
+      set repeater [odb::dbInst_create $::block [[ord::get_db] findMaster $master] clk_mid_$count]
+      set mid_net  [odb::dbNet_create $::block clk_mid_${count}_net]
+      $mid_net setSigType CLOCK
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm X] connect $mid_net
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $mid_net
+      }
+      $repeater setLocation $mid_x $mid_y
+      $repeater setPlacementStatus PLACED
+      puts [format "eco final: clock net %s: every load over the slew figure, repeater clk_mid_%d (%s) at (%.1f, %.1f) um: %s" \
+        [plain_name $net] $count $master [expr {$mid_x / double($::dbu)}] [expr {$mid_y / double($::dbu)}] $names]
       incr left
     }
   }
-  puts "eco final: $split clock nets split, $left left with every load over the slew figure"
+  puts "eco final: $split clock nets split, $left repeated with every load over the slew figure"
 }
 set clock_far_count 0
+set clock_mid_count 0
 repair_clock_slews
 # The estimator is set up by the resizer's first command, so the first
 # slew repair runs before any changed net is estimated
