@@ -207,6 +207,138 @@ clock_tree_synthesis \
   -dont_use_dummy_load
 
 # ----------------------------------------------------------------------------
+# Gates that the builder moved
+# ----------------------------------------------------------------------------
+
+# The tree builder moves each clock gate towards its registers after the
+# gates have their taps: on run closure_r16 it took the peak picker's gate
+# 1,063 um, from the gate map's channel into the channel below the top
+# macro row, and the gate's feed from its tap in the west strip ran round
+# that row (0.808 ns of slew on the route, the picker's registers 0.4 ns
+# after any other register of clk_core). Each such gate goes to the gate
+# tap nearest where the builder left it, and buffers left without loads
+# are taken out.
+proc gate_tap_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[regexp {^clk_trunk_c[0-9]+_x[0-9]+_gate$} [$inst getName]]} {
+      return [$inst getName]
+    }
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# A gate tap's input: its spine buffer's net, or its rib buffer's, unless
+# that rib buffer went for want of a tap
+proc gate_tap_input {name rib_net} {
+  regexp {^clk_trunk_c([0-9]+)_x([0-9]+)_gate$} $name -> index x
+  set spine_net [[[$::block findInst clk_trunk_c$index] findITerm X] getNet]
+  if {$rib_net eq $spine_net} {
+    return $spine_net
+  }
+  set rib [$::block findInst clk_trunk_c${index}_x${x}_mid]
+  if {$rib eq "NULL"} {
+    return ""
+  }
+  return [[$rib findITerm X] getNet]
+}
+
+proc drop_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+set macro_boxes [lmap macro [$block getInsts] {expr {
+  [[$macro getMaster] getType] eq "BLOCK" ? [$macro getBBox] : [continue]}}]
+set retapped 0
+set lifted 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set old_tap [gate_tap_of $clock_pin]
+  if {$old_tap eq ""} {
+    continue
+  }
+
+  # A gate left over a macro goes out to the macro's edge on the side of
+  # its loads, where legalization would take the nearer edge: on run
+  # closure_r16 fine_bank[2]'s gate went to the channel above its macro,
+  # away from its registers, and its leaves read up to 0.525 ns of slew
+  lassign [$inst getLocation] gate_x gate_y
+  foreach box $macro_boxes {
+    if {$gate_x < [$box xMin] || $gate_x > [$box xMax] || $gate_y < [$box yMin] || $gate_y > [$box yMax]} {
+      continue
+    }
+    set loads_y [mean [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {expr {
+      [$iterm isInputSignal] ? [lindex [pin_centre $iterm] 1] : [continue]}}]]
+    if {$loads_y > ([$box yMin] + [$box yMax]) / 2.0} {
+      set gate_y [$box yMax]
+    } else {
+      set gate_y [expr {[$box yMin] - [[$inst getMaster] getHeight]}]
+    }
+    $inst setLocation $gate_x $gate_y
+    incr lifted
+    break
+  }
+
+  set place [lmap value [pin_centre $clock_pin] {expr {$value / double($dbu)}}]
+  set best -1
+  set best_distance 1e12
+  for {set t 0} {$t < [llength $taps]} {incr t} {
+    lassign [lindex $taps $t] kind tap_place rib_net name
+    if {$kind ne "gate" || [gate_tap_input $name $rib_net] eq ""} {
+      continue
+    }
+    set d [manhattan_um $place $tap_place]
+    if {$d < $best_distance} {
+      set best $t
+      set best_distance $d
+    }
+  }
+  lassign [lindex $taps $best] kind tap_place rib_net name
+  set rib_net [gate_tap_input $name $rib_net]
+  if {$name eq $old_tap} {
+    continue
+  }
+  set tap_inst [$block findInst $name]
+  if {$tap_inst eq "NULL"} {
+    if {[lindex $tap_place 0] <= $trunk_column_x_min || [lindex $tap_place 0] >= $trunk_column_x_max} {
+      set tap_place $place
+    }
+    set tap_net [trunk_buffer $name $rib_net $tap_place]
+  } else {
+    set tap_net [[$tap_inst findITerm X] getNet]
+  }
+  set old_net [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $tap_net
+  drop_unloaded $old_net
+  puts [format "cts: clock gate %s moved by the builder to %.0f %.0f um, from tap %s to %s" \
+    [plain_name $inst] {*}$place $old_tap $name]
+  incr retapped
+}
+puts "cts: $lifted clock gates moved off a macro, $retapped given the tap nearest where the builder left them"
+
+# ----------------------------------------------------------------------------
 # Tap balance (called by cts.tcl once the allocator's path stands)
 # ----------------------------------------------------------------------------
 
