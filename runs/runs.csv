@@ -90,3 +90,6 @@ closure_r15_groute,2026-12-28,48fca4f,global route (after its setup repair; die 
 closure_r15_route,2026-12-28,48fca4f,detailed route (flow's timing of func at the start of ECO round 1; lead 0.554 ns moved to 0.630 ns),-2.87,-,-,0,1,-
 closure_r15_final,2026-12-28,48fca4f,final (figures of signoff_r15 without --record: SIGNOFF FAIL on antenna; slack and record; 27 passed; pad ring clean in both decks; clk_apb skew 0.611 ns),-0.126,-0.126,0.106,0,0,957312
 eco_r15_final,2026-12-28,e954b28,final (final ECO round; marker stage and IR ECO of e954b28 on closure_r15 eco2.odb; figures of signoff_r15b without --record: antenna none; clk_apb skew 0.611 ns unchanged),0.291,0,0.106,-,1,-
+closure_r16_groute,2026-12-28,e954b28,global route (after its setup repair; empty build folder),-2.14,-,-,23,-,-
+closure_r16_route,2026-12-28,e954b28,detailed route (43 antenna violations before ECO round 1),-,-,-,-,2,-
+closure_r16_final,2026-12-28,ffc4a1b,final (clock report: clk_apb skew 0.013 ns; clk_core skew 1.546 ns over 1.500; sign-off run cut off by a machine stop),-,-,-,-,2,-
