@@ -111,7 +111,7 @@ make then ran every own script on the same build and exited 0::
     FLOORPLAN CHECK PASSED
 
 ir_before_rel13 is ``signoff run --only power,ir,slack`` on the build's fixed.odb, the database ahead of the IR ECO,
-drawn in runs/ir_hotspot.png; runs/ir_map.png is drawn from signoff_rel13. runs/signoff_rel13_paths.rst holds the
+drawn in runs/ir_hotspot.png; runs/ir_map.png is drawn from signoff_rel13 (both since replaced by closure_r17's maps). runs/signoff_rel13_paths.rst holds the
 worst setup and hold path of each mode.
 
 =====================================  ===============  ===============  ===============  ==========

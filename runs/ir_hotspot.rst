@@ -220,12 +220,12 @@ ECO on one colour scale. It was drawn by flow/ir_map.py:
      --before so_ir_p_base --before-timing signoff_p_part/report.json
 
 That picture, and run q's runs/ir_map.png, have since been replaced by the
-maps of release 1.2's build (run closure_rel12, ``make ir-maps``):
+maps of release 1.4's build (run closure_r17, ``make ir-maps``):
 runs/ir_hotspot.png is the database ahead of flow/ir_eco.tcl (fixed.odb,
-VDD 0.311% and VSS 0.199%, setup +0.311 ns at slow and hold +0.089 ns at
+VDD 0.307% and VSS 0.208%, setup +0.454 ns at slow and hold +0.107 ns at
 fast in its own sign-off run ir_before) and runs/ir_map.png is final.odb
-(VDD 0.240% and VSS 0.184%, setup +0.307 ns and hold +0.089 ns in
-signoff_rel12), each with both rails and their figures at 1.25 times the
+(VDD 0.231% and VSS 0.193%, setup +0.450 ns and hold +0.107 ns in
+signoff_r17), each with both rails and their figures at 1.25 times the
 virus power.
 
 5. Not checked and open

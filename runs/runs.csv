@@ -93,3 +93,8 @@ eco_r15_final,2026-12-28,e954b28,final (final ECO round; marker stage and IR ECO
 closure_r16_groute,2026-12-28,e954b28,global route (after its setup repair; empty build folder),-2.14,-,-,23,-,-
 closure_r16_route,2026-12-28,e954b28,detailed route (43 antenna violations before ECO round 1),-,-,-,-,2,-
 closure_r16_final,2026-12-28,ffc4a1b,final (clock report: clk_apb skew 0.013 ns; clk_core skew 1.546 ns over 1.500; sign-off run cut off by a machine stop),-,-,-,-,2,-
+closure_r17_groute,2026-12-28,2794bce,global route (after its setup repair; empty build folder),-2.46,-2.76,-,22,-,-
+closure_r17_route,2026-12-28,2794bce,detailed route (44 antenna violations; flow's timing at the start of ECO round 1),-1.88,-,-,-,1,-
+closure_r17_final,2026-12-29,f6efb3a,final (signoff_r17 with --record: SIGNOFF PASS; own scripts pass; pad ring clean in both decks; every clock target met),0.450,0,0.107,-,0,955683
+ir_before_r17,2026-12-29,f6efb3a,power ir and slack (signoff run --only power;ir;slack on closure_r17's fixed.odb ahead of the IR ECO: VDD 0.307%; VSS 0.208%),0.454,0,0.107,-,-,-
+release_r17,2026-12-29,4b667b6,release (signoff run --release on closure_r17's build: SIGNOFF PASS; 30 passed; release 1.4),0.450,0,0.107,-,0,955683
