@@ -127,9 +127,16 @@ ahead of the IR ECO (ir_before), and drew runs/ir_hotspot.png from it and runs/i
 VSS reads 0.208% before the IR ECO and 0.193% after it. runs/signoff_r17_paths.rst holds the worst setup and hold
 path of each mode (``make worst-paths``).
 
+Hand-off views
+--------------
+
+``make views pads`` built the hand-off views of this database (LEF, netlists, SPEF and Liberty at three
+corners, SDC of each mode, GDS, chains) without an error, and the pad list it wrote equals doc/pads.rst.
+
 Not done
 --------
 
 The kit's maximal deck ran on the pad ring alone (``make pad-drc``), not on the core. Global route still ends with 22
-gcells of overflow, which the detailed route clears. The hand-off views (``make views``) were not built from this
-database.
+gcells of overflow, which the detailed route clears. A first start of signoff_r17, made before the setup, antenna
+and record rows of the pending list were removed, was stopped after its first checks, where slack and antenna failed
+only on those rows (``nothing fails under the pending row``).
